@@ -1,0 +1,135 @@
+=======================
+TOWER-RWC design review
+=======================
+
+The plan was reviewed before any design work, by reading only the requirements and the plan, working
+concrete cases through it step by step and recomputing its budgets. Only faults that could be shown with a
+failing case were kept. Cases C-1 to C-4 came from a later reading of the plan, and their fixes are part of
+the specification. The 19-bit accumulator range, the bank interleave, the lag range of 0 to 62, the
+6,144-read pass with its four-cycle stall per dump, the store and queue sizes, the pin counts (25, 25, 44
+and 120) and the channel widths were recomputed and found correct.
+
+The bench runs named below are workload, backpressure, gaps, framing, extremes, saturation, axi, reset_clk
+and reset_aclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Ten frames arrive back to back and the stream then goes idle. A segment closed only on the next
+       segment's first sample, so segment 31 of the last frame is never dumped and its results never leave.
+     - high
+     - The lag array counts valid samples and closes a segment on its 256th. The strobes are only compared
+       with the count.
+     - workload (ends with a valid gap and checks the last frame), gaps
+   * - DR-2
+     - A stray ``west_seg`` arrives while the last segment of the previous frame is still being dumped. The
+       dump register reloads before the upper lags are written, and the previous frame is processed with a
+       corrupt segment and no error.
+     - high
+     - The dump register loads only from a complete segment of a stored frame. A misplaced strobe raises a
+       framing error and discards only the frame in progress.
+     - framing
+   * - DR-3
+     - A rate is written and ``aresetn`` is then pulsed alone. The register file's clock gate opens only for
+       a write, so the gated registers keep the old value, or stay unknown after power-up.
+     - high
+     - Every clock gate is open while its domain's reset is asserted.
+     - reset_aclk (reads every register in the first cycle after the reset), four-state reset simulation
+   * - DR-4
+     - With ``north_ready`` low, the pass of one half stalls on a full queue and the next frame for that half
+       is discarded. Its strobe still copies new settings into the snapshot that the stalled pass is using.
+     - high
+     - The discard is decided before the copy. A discarded frame copies nothing and leaves the commit armed.
+     - backpressure (``north_ready`` low past overrun with a commit armed)
+   * - DR-5
+     - After one commit both toggles are 1. A reset of aclk alone clears the request toggle, the clk side
+       sees a difference, and the next strobe takes the default registers as a commit.
+     - medium
+     - While either synchronised reset is asserted, the acknowledge toggle follows the request toggle. A
+       commit armed when a reset starts is dropped.
+     - reset_clk, reset_aclk
+   * - DR-6
+     - A set is committed and software starts writing the next set before a strobe has taken the first. The
+       strobe then copies a mix of the two.
+     - medium
+     - COMMIT reads 1 until a strobe has taken the set, and writes made while it reads 1 go into that set.
+       Software writes the next set only once COMMIT reads 0.
+     - axi (commit at the strobe edge and just before it, new set every frame)
+   * - DR-7
+     - With 350 ps of external delay on both west and east, each side may use 650 ps. Two instances at 450
+       and 480 ps make a 930 ps boundary path that fails at SS.
+     - medium
+     - Each side's share is held to 350 ps with 650 ps of maximum external delay on west and east, which is
+       stricter than the specification.
+     - block port timing at SS, pair flat timing at SS
+   * - DR-8
+     - The abutted east-to-west path is about 30 ps at FF, less than the unshared insertion under OCV plus
+       uncertainty and hold time. A block constrained with 350 ps of minimum input delay adds no hold delay,
+       and the pair has no rows in which to fix it.
+     - medium
+     - The minimum external delay on west and east is 0, so each block repairs hold for the fastest
+       neighbour. The dedicated port-register branch keeps the west registers no later than the east ones.
+     - pair flat timing at FF, clock report on the routed block
+   * - DR-9
+     - The north port registers are about 220 µm from the clock pin. A late arrival, with the output inverter
+       of SDFHx1, comes out of the 450 ps north budget.
+     - medium
+     - The north port registers are clocked no later than the mean arrival.
+     - block port timing at SS after the clock tree
+   * - DR-10
+     - The west and east port registers are 110 µm apart with the clock pin between them. A tree that splits
+       near the root leaves about 250 ps unshared, which costs about 25 ps of the 30 ps target under OCV
+       before any mismatch.
+     - medium
+     - Both groups hang on one dedicated branch that splits late into two mirrored arms. The 30 ps target is
+       measured as nominal arrival on the routed database, and OCV is applied in the timing checks.
+     - clock report on the routed block, pair flat timing at SS and FF
+   * - DR-11
+     - The south band held the lag array, code line, dump and register file, about 3,800 µm² of cells in
+       6,160 µm² (62%) before scan and buffers, while the north band was at 35%.
+     - medium
+     - The bank band moves 20 µm north, which makes the south band 76 µm and the north band 60 µm, at about
+       45% and 49%.
+     - placed density and congestion maps in runs/
+   * - DR-12
+     - With ``LAGS`` = 56 there are 40 bins and 640 results. An index formula fixed at h × 48 + bin
+       disagrees with the output count from the second hypothesis on.
+     - low
+     - ``north_index`` is h × BINS + bin, and every pass figure is stated in terms of BINS.
+     - workload (checks every index at the chosen ``LAGS``)
+   * - C-1
+     - A frame takes a new set at its strobe and is then discarded for a missing segment strobe. The plan
+       does not say whether that set is still pending, lost, or used by the next frame.
+     - medium
+     - The commit stays consumed. The next stored frame without a new commit copies snapshot[last], which is
+       the set that the discarded frame took.
+     - framing
+   * - C-2
+     - COMMIT is written while ``rst_n`` alone is asserted. The aclk side accepts it and answers OKAY, but the
+       clk side follows the toggle during the reset, so the commit is lost without notice.
+     - medium
+     - The AXI ready outputs are low while either domain is in reset. A request already held when a clk reset
+       starts is performed after the reset ends.
+     - reset_clk
+   * - C-3
+     - Frame 1 commits one set, frame 2 has no commit and reuses frame 1's snapshot, and frame 3 commits a
+       new set into that same snapshot while frame 2's pass is still pending. Frame 2 is then processed with
+       frame 3's set.
+     - high
+     - Every stored frame copies into the snapshot of its own half, from the registers on a commit and from
+       snapshot[last] otherwise.
+     - axi
+   * - C-4
+     - The first frame after power-up or after a clk reset alone arrives before any commit. It reuses a
+       snapshot that is unknown after power-up and stale after the reset.
+     - medium
+     - A clk reset loads both snapshots with the register defaults and ``last`` with 0, so such a frame uses
+       offset 0, rates 0 and steps 0. The reset drops an armed commit, so software commits again after it.
+     - reset_clk

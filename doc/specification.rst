@@ -1,0 +1,834 @@
+=======================
+TOWER-RWC specification
+=======================
+
+TOWER-RWC is the segmented range-walk correlator of one receive channel of a PMCW radar. A valid-qualified
+sample stream enters at the west edge and leaves unchanged at the east edge two cycles later. On its way
+through, each 256-sample segment is correlated against the transmit code at ``LAGS`` lags. The partial sums
+of two frames are kept in four SRAM banks, and each stored frame is then read again for 16 velocity
+hypotheses, with a range shift and a phase rotation per segment. The results leave north on a valid/ready
+stream. The block is hardened on ASAP7 as one macro at 1.0 GHz (SS, 0.63 V, 100 °C), and the SoC abuts
+32 copies in four rows of eight.
+
+The ports, the register map and the exact cycle rules at the boundary are given in the TOWER-RWC interface
+document.
+
+
+Size parameter
+==============
+
+The top module is ``tower_rwc #(parameter int LAGS = 64)``. ``LAGS`` is a multiple of 4 from 48 to 64, and
+every other figure follows from it:
+
+- ``BINS = LAGS - 16`` range bins, bin ``b`` being lag ``b + 8``
+- ``GROUPS = BINS / 4`` groups of four bins
+- ``RESULTS = 16 * BINS`` results per frame
+- a code history of ``512 + LAGS`` chips
+- ``128 * BINS`` read cycles per hypothesis pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - BINS
+     - GROUPS
+     - RESULTS
+     - Code history
+     - Pass reads
+   * - 48
+     - 32
+     - 8
+     - 512
+     - 560
+     - 4,096
+   * - 52
+     - 36
+     - 9
+     - 576
+     - 564
+     - 4,608
+   * - 56
+     - 40
+     - 10
+     - 640
+     - 568
+     - 5,120
+   * - 60
+     - 44
+     - 11
+     - 704
+     - 572
+     - 5,632
+   * - 64
+     - 48
+     - 12
+     - 768
+     - 576
+     - 6,144
+
+``LAGS`` is set at the first synthesis to bring the cell count nearest 50,000. Figures in this document are
+for ``LAGS = 64`` unless a formula is given.
+
+
+Function
+========
+
+Stream
+------
+
+Every clk cycle the west port registers capture all 25 west signals, and the east port registers capture
+the west port registers. Each east signal therefore equals its west signal two cycles earlier, whether the
+sample is valid or not, in or out of a frame. The only exception is ``east_valid``, which is held at 0
+while the clk logic is in reset. We call the clk edge that loads a sample into the west port registers its
+edge W.
+
+A valid sample carries 10-bit signed I and Q, a chip and two strobes. ``west_seg`` marks the first valid
+sample of a segment and ``west_frame`` the first valid sample of a frame, on which the source also sets
+``west_seg``. The chip code is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``west_chip``
+     - Chip value
+   * - 2'b01
+     - +1
+   * - 2'b11
+     - -1
+   * - 2'b00
+     - 0
+   * - 2'b10
+     - reserved, correlates as 0
+
+Segment correlation
+-------------------
+
+Valid samples are numbered n = 0, 1, 2, ... from the first valid sample after the clk logic leaves reset.
+Every valid sample counts, inside a frame or not. The chip of a sample is c[n], and c[m] = 0 for every m
+before the first valid sample after reset, because reset clears the code history.
+
+For segment s and lag l (0 to ``LAGS - 1``) the partial sums are
+
+.. math::
+
+   P_I[s][l] = \sum_{n \in s} I[n]\, c[n - \mathrm{offset} - l], \qquad
+   P_Q[s][l] = \sum_{n \in s} Q[n]\, c[n - \mathrm{offset} - l]
+
+over the 256 valid samples of the segment. The offset (0 to 511) comes from the frame's snapshot and
+applies from the frame's first sample. The code history holds the last ``512 + LAGS`` chips and shifts on
+every valid sample, including samples outside a frame and in discarded frames, so a new offset is exact
+from the first sample of its frame.
+
+The lag array counts the valid samples of a segment itself. A segment closes on its 256th valid sample, and
+its sums are then rounded to 16 bits and written into the banks (the dump). A frame is therefore complete a
+few cycles after its last sample, whether another frame follows or not.
+
+Frames
+------
+
+The frame control is in one of three states: IDLE (waiting for a frame), IN_FRAME (receiving a frame that
+is being stored) and SKIP (receiving a frame discarded by overrun). Every valid sample is handled at its
+edge W by the first rule that applies:
+
+1. The sample carries ``west_frame``. If the state is IN_FRAME, the frame in progress is discarded with a
+   framing error. A new frame then starts. If the half it would be stored in is busy
+   (``half_busy[store_half]``), the new frame is discarded whole by overrun. OVERRUN is set, the overrun
+   count is incremented and the state becomes SKIP. No snapshot is taken and an armed commit stays armed.
+   Otherwise the frame is stored. It starts at segment 0, sample 0, takes its snapshot and the state
+   becomes IN_FRAME. ``west_seg`` is not checked on a sample that carries ``west_frame``.
+2. The state is IN_FRAME. With k the index of the sample in its segment (0 to 255), ``west_seg`` must be 1
+   exactly when k = 0. If it is not, the frame is discarded with a framing error and the state becomes
+   IDLE. Otherwise the sample is counted. At k = 255 the segment is complete and is dumped. At the 8,192nd
+   sample (segment 31, k = 255) the frame is complete. The state becomes IDLE and ``store_half`` toggles at
+   once. When the last dump write of the frame has reached the banks, the pass sequencer receives
+   ``frame_done`` for that half.
+3. The state is IDLE or SKIP. The sample is ignored and no error is raised.
+
+Framing errors and overruns are counted separately in DROPS, one count per discarded frame. One sample can
+raise both, when a ``west_frame`` ends a stored frame early and the new frame finds its half busy.
+
+Halves and overrun
+------------------
+
+The banks hold two frames, in half 0 and half 1. ``store_half`` is 0 after a clk reset and toggles only
+when a stored frame completes. A frame discarded by a framing error does not toggle it, so the next stored
+frame overwrites the same half, including any segments that were already dumped.
+
+``half_busy[h]`` is set by ``frame_done`` of half h and cleared when the pass of half h has issued its last
+read. Passes run one at a time, in the order in which their frames completed, so at most one pass runs and
+one is pending. A frame that finds its half busy is discarded, and the pass of that half continues
+unaffected.
+
+A dump never addresses the half that a pass is reading. A frame can only be stored in half h if
+``half_busy[h]`` is clear at its strobe, and ``store_half`` leaves h as soon as the frame completes. The
+dump and the pass meet only on the bank ports, which is handled by the schedule.
+
+Hypothesis pass
+---------------
+
+The pass of the frame in half hf runs three nested loops with one bank read per step, over hypothesis h
+from 0 to 15 (outer), group g from 0 to ``GROUPS - 1``, and segment s from 0 to 31 (inner). For each step:
+
+.. math::
+
+   \mathrm{shift}(h, s) = \mathrm{clamp}\left(\left\lfloor \frac{\mathrm{RATE}_h\, s + 8}{16} \right\rfloor,
+   -8, +7\right),
+   \qquad
+   \mathrm{phase}(h, s) = \mathrm{STEP}_h\, s \;\mathrm{mod}\; 65536
+
+RATE is 8-bit signed in 1/16 bin per segment, so the shift is rounded half up and saturated. STEP is a phase
+step in units of 2\ :sup:`-16` turn per segment. The base lag is L0 = 4g + 8 + shift(h, s), which always
+lies in 0 to ``LAGS - 5``. Lane j (0 to 3) takes lag L0 + j of segment s and accumulates bin 4g + j.
+
+Bank layout. Bank b holds the lags l with l mod 4 = b. The word address is {half, s[4:0], w[1:0]} with
+w = l / 16, and the lag sits in slot (l mod 16) / 4. Slot k occupies bits [32k+31:32k] as {I[15:0], Q[15:0]},
+with I in the upper half. Any four consecutive lags fall in four different banks, so one read cycle
+serves all four lanes. For a read at L0, bank b reads lag L_b = L0 + ((b - L0) mod 4) at address
+{hf, s, L_b[5:4]} and selects slot L_b[3:2]. Lane j takes the data of bank (L0 + j) mod 4.
+
+A dump writes the words of one segment in consecutive cycles, word w of every bank in cycle w, at address
+{half, s, w}. It writes only the words that hold a lag, ceil(``LAGS`` / 16) of them, which is four cycles
+for ``LAGS`` from 52 to 64 and three at 48. Slots of lags that do not exist are written as 0 and never
+read.
+
+Twiddle. The phase is truncated to p = phase[15:6] (10 bits), with octant o = p[9:7], index k = p[6:0] and
+kk = 127 - k in odd octants, k in even ones. The eighth-wave table follows the reference chapter on the
+R2SDF FFT processor, section 4.4.4. We sample it at the centre of each step (k + 0.5), so the mirrored
+octants reuse the entries and no value falls on an octant boundary. For k = 0 to 127:
+
+.. math::
+
+   C[k] = \min\left(2047, \left\lfloor 2048 \cos\frac{2\pi (k + 0.5)}{1024} + 0.5 \right\rfloor\right),
+   \qquad
+   S[k] = \left\lfloor 2048 \sin\frac{2\pi (k + 0.5)}{1024} + 0.5 \right\rfloor
+
+C[0] to C[3] would round to 2048, which does not fit 12 bits, so they are clamped to 2047. The octant
+gives the cosine and sine codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octant
+     - cos
+     - sin
+   * - 0
+     - C[k]
+     - S[k]
+   * - 1
+     - S[kk]
+     - C[kk]
+   * - 2
+     - -S[k]
+     - C[k]
+   * - 3
+     - -C[kk]
+     - S[kk]
+   * - 4
+     - -C[k]
+     - -S[k]
+   * - 5
+     - -S[kk]
+     - -C[kk]
+   * - 6
+     - S[k]
+     - -C[k]
+   * - 7
+     - C[kk]
+     - -S[kk]
+
+The twiddle is w = c + jd with c the cosine code and d the negated sine code, which approximates
+e\ :sup:`-j 2π (p + 0.5) / 1024`. All four lanes use the same twiddle in a cycle.
+
+Rotation. Each lane rotates its stored pair (a = I, b = Q) with three real multiplications, as in the
+complex multiplier of the reference chapter on the R2SDF FFT processor, section 4.3.2:
+
+.. math::
+
+   k_1 = c\,(a + b), \quad k_2 = a\,(d - c), \quad k_3 = b\,(c + d), \qquad
+   y_r = k_1 - k_3 = ac - bd, \quad y_i = k_1 + k_2 = ad + bc
+
+The sums d - c and c + d are formed once per cycle with the twiddle and used by all four lanes. Each of
+yr and yi is then rounded to yq = floor((y + 128) / 256).
+
+Accumulation. Each lane keeps a 24-bit signed accumulator per component. At s = 0 it loads sat24(yq), and at
+s > 0 it becomes sat24(acc + yq). After s = 31 the result is R = sat16(floor((acc + 128) / 256)) for I and Q.
+
+Results. The four lanes finish a group together and write one queue entry in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits [63:32]
+     - Bits [31:0]
+   * - ``queue0``
+     - result of bin 4g + 1
+     - result of bin 4g
+   * - ``queue1``
+     - result of bin 4g + 3
+     - result of bin 4g + 2
+
+Each result is {I[15:0], Q[15:0]} with I in the upper half. Results leave north in index order,
+``h * BINS + bin`` from 0 to ``RESULTS - 1``, for every frame, and frames leave in the order in which they
+completed.
+
+
+Number formats
+==============
+
+Every value is two's complement. We count the bits of a sample as integers and measure everything after
+the dump in stored LSBs (one stored LSB is 4 sample LSBs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Fraction bits
+     - LSB weight
+     - Range used
+   * - Sample I, Q
+     - 10
+     - 0
+     - 1 sample LSB
+     - -512 to 511
+   * - Partial sum P
+     - 19
+     - 0
+     - 1 sample LSB
+     - -131,072 to +131,072
+   * - Stored sum S
+     - 16
+     - 0
+     - 4 sample LSBs
+     - -32,768 to 32,767
+   * - Twiddle c, d
+     - 12
+     - 11
+     - 2\ :sup:`-11`
+     - -2,047 to 2,047
+   * - Products k1, k2, k3 and yr, yi
+     - 28
+     - 11
+     - 2\ :sup:`-11` stored LSB
+     - within ±134,152,192
+   * - Rotated value yq
+     - 20
+     - 3
+     - 2\ :sup:`-3` stored LSB
+     - within ±524,032
+   * - Lane accumulator
+     - 24
+     - 3
+     - 2\ :sup:`-3` stored LSB
+     - -8,388,608 to 8,388,607
+   * - Result R
+     - 16
+     - 0
+     - 32 stored LSBs of the sum
+     - -32,768 to 32,767
+
+The partial sum needs 19 bits because 256 × (-512) × (-1) = +131,072 lies one step outside the 18-bit range.
+A sum a + b of two stored values needs 17 bits and c + d or d - c needs 13. Each of k1, k2, k3, yr and yi is
+at most 2 × 32,768 × 2,047 = 134,152,192 in magnitude, which is below 2\ :sup:`27`, so 28 bits hold them.
+Dropping 8 bits from y keeps 3 fractional bits of the stored LSB through the accumulation. The result drops
+another 8 bits, so R is the coherent sum of the 32 rotated segments divided by 32, that is their mean in
+stored LSBs.
+
+Rounding and saturation
+-----------------------
+
+Every rounding in the block is round half up. Half an LSB of the result is added and the low bits are
+dropped with an arithmetic shift, which is floor((x + 2\ :sup:`k-1`) / 2\ :sup:`k`). Saturation clips to
+the two's-complement range of the result width. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Dump
+     - S = sat16(floor((P + 2) / 4))
+   * - Shift
+     - clamp(floor((RATE s + 8) / 16), -8, +7)
+   * - Rotation
+     - yq = floor((y + 128) / 256), no saturation needed
+   * - Accumulate
+     - acc = sat24(yq) at s = 0, sat24(acc + yq) after
+   * - Result
+     - R = sat16(floor((acc + 128) / 256))
+
+Full-scale arithmetic
+---------------------
+
+The binary points are placed so that full-scale input reaches both lane saturations, as the cases below
+show.
+
+Dump. Only P = +131,072 saturates. It comes from I = -512 with chip -1 on all 256 samples, and
+floor((131,072 + 2) / 4) = 32,768 is stored as 32,767. The opposite case, I = -512 with chip +1,
+gives P = -131,072 and is stored exactly as -32,768.
+
+Accumulator. Take I = Q = -512 and chip -1 on every sample, so every stored pair is (32,767, 32,767), and
+set RATE = STEP = 0. Then p = 0, c = C[0] = 2,047 and d = -S[0] = -6:
+
+- yr = 32,767 × 2,047 + 32,767 × 6 = 67,270,651, so yq = 262,776. Over 32 segments the sum would be
+  8,408,832, above 8,388,607, so the I accumulator saturates at s = 31.
+- yi = 32,767 × 2,041 = 66,877,447, so yq = 261,240 and the sum is 8,359,680, which does not saturate.
+
+With chip +1 every pair is (-32,768, -32,768), yq of the I component is -262,784, and the sum of
+-8,409,088 saturates at -8,388,608.
+
+Result. An accumulator of 8,388,607 gives floor((8,388,607 + 128) / 256) = 32,768, which saturates to
+32,767. Every accumulator of 8,388,480 or more does the same. At the negative end -8,388,608 rounds to
+exactly -32,768, so the result saturates only at the positive end. In the first case above the Q result is
+floor((8,359,680 + 128) / 256) = 32,655.
+
+
+Schedule
+========
+
+A pass issues one bank read per cycle, 16 × GROUPS × 32 = 6,144 reads. It issues nothing in a cycle in
+which a dump writes, because the banks are single-port and the dump has priority. Each segment of the frame
+being stored costs one such cycle per dump word, four at ``LAGS`` = 64. The pass also waits before the
+first read (s = 0) of a group until a queue entry is free for it, counting the groups already in flight.
+Once a group has started, only dumps stall it.
+
+The queue holds 256 entries of one group each, 1,024 results, which is more than one frame. A write into
+the queue has priority over a drain read in the same cycle, and the read waits one cycle. While
+``north_ready`` is high the drain moves one result per cycle and the pass writes four results every 32
+reads, so the queue never stalls the pass.
+
+Pass length
+-----------
+
+Take back-to-back frames with ``north_ready`` high. Frame N is stored in half h and its strobe has edge
+W0, so its last sample has edge W0 + 8,191. ``frame_done`` follows after D cycles for the lag-array
+pipeline and the last dump (about 15 cycles in the planned pipeline, and we require D ≤ 64). The pass then
+starts at once, because the pass of frame N - 1 ended long before.
+
+- The reads take 6,144 cycles.
+- Frame N + 1 dumps once every 256 cycles, so a pass of about 6,240 cycles meets at most 25 dumps, which
+  cost at most 100 cycles.
+- The queue does not stall the pass.
+
+The pass issues its last read at most 6,244 cycles after it starts, at W0 + 8,191 + D + 6,244. The next
+frame that can be stored in half h is frame N + 2, and its strobe comes at W0 + 16,384 at the earliest. The
+overrun check at that strobe finds ``half_busy[h]`` already clear, with a margin of
+16,384 - 8,191 - D - 6,244 = 1,949 - D cycles, or at least 1,885 cycles. Frame N + 2 does not write half h
+until its first dump, another 256 cycles later. The last results of frame N leave north a few tens of
+cycles after the last read, well within the next frame period, so the sustained rate is one frame of
+results per 8,192 cycles. The workload run measures this as ``frame_cycles``, the mean number of cycles per
+frame of delivered results, which must not exceed 8,192.
+
+With ``north_ready`` held low the queue fills, the pass stops on queue credit, and the next frame whose half
+is still busy is discarded by overrun. Results of stored frames are never lost, reordered or repeated.
+
+
+Configuration
+=============
+
+Registers
+---------
+
+The AXI4-Lite register file in the aclk domain holds the code offset (OFFSET, 9 bits) and 16 hypothesis
+registers (HYP, an 8-bit signed RATE and a 16-bit STEP each), all 0 after an aclk reset. CONTROL holds the
+commit bit. STATUS and DROPS live in the clk domain and are read directly over the synchronous path between
+the domains. Addresses, fields and access rules are listed in the TOWER-RWC interface document, section
+Registers.
+
+Commit
+------
+
+Software waits until COMMIT reads 0, writes the offset and the hypothesis registers, and then writes 1 to
+COMMIT. The commit is a pair of toggles. ``req_toggle`` in the aclk domain flips when a commit write is
+performed and no commit is armed. ``ack_toggle`` in the clk domain flips when a stored frame takes the
+commit. The commit is armed while the two differ, and COMMIT reads back that state.
+
+A commit write performed at aclk edge E is taken by the first stored frame whose strobe has edge W ≥ E. The
+snapshot is copied from the registers as they are just before edge W + 1, so every register write
+performed at or before W is in it, including writes made after the commit while it was armed. A commit
+write while a commit is armed has no effect. This is why software must read COMMIT as 0 before it changes
+the next set, which leaves it one frame period of 8,192 cycles.
+
+Snapshots
+---------
+
+There are two snapshots, one per half, each holding an offset, 16 rates and 16 steps. The pointer ``last``
+names the snapshot written most recently. At the strobe of every stored frame in half h:
+
+- if a commit is armed, snapshot[h] is loaded from the registers and the commit is acknowledged,
+- otherwise snapshot[h] is loaded from snapshot[last],
+- then ``last`` becomes h.
+
+Every stored frame therefore holds its own copy. A sequence of commit, no commit, commit leaves the middle
+frame on its own copy while the third frame loads the new set into the other half. The lag array takes the
+offset at edge W + 1 of the strobe, from OFFSET when a commit is armed and from snapshot[last] otherwise.
+The pass of half h reads the rates and steps of snapshot[h].
+
+An overrun discard is decided before the copy, so the discarded frame copies nothing and an armed commit
+stays armed for the next stored frame. A framing discard happens after the strobe has taken its copy. The
+commit stays consumed, and the next stored frame without a new commit copies snapshot[last], which is the
+set that the discarded frame took.
+
+A clk reset loads both snapshots with the register defaults (offset 0, rates 0, steps 0) and sets ``last``
+to 0. The first frame after power-up, or after a clk reset alone, uses the defaults unless a commit has been
+performed since. An aclk reset alone does not touch the snapshots. While either synchronised reset is
+asserted, ``ack_toggle`` follows ``req_toggle``, so a commit armed when a reset starts is dropped and a
+reset never creates one.
+
+Status
+------
+
+FRAMING and OVERRUN are sticky, and DROPS counts each kind of discard in 16 bits that saturate at 0xFFFF.
+Writing 1 to a status bit clears the bit and its counter. The clear is sent to the clk domain as a toggle and
+applied at the clk edge that follows the write. An event and a clear at the same clk edge leave the bit set
+and the counter at 1 (the clear is applied first, then the event). The bits and counters record an event at
+edge W + 2 of the sample that causes it. A reset of either domain never produces a clear, and a clear that
+meets a reset is dropped.
+
+
+Resets
+======
+
+Each domain has its own reset input, synchroniser and reset state. ``rwc_reset_sync`` asserts asynchronously
+and releases through two flops, so ``clk_rst_n`` rises at the second clk edge after ``rst_n`` is released,
+and ``aclk_rst_n`` at the second aclk edge after ``aresetn``. Every other register uses the synchronised
+reset synchronously, because ASAP7 scan flops have no asynchronous reset. Datapath registers qualified by a
+valid have no reset. Every clock gate is open while its domain's reset is asserted, so the synchronous resets
+take effect behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - ``rst_n`` alone (clk)
+     - ``aresetn`` alone (aclk)
+   * - Stream
+     - ``west_valid`` register and ``east_valid`` held at 0
+     - unaffected
+   * - Code history, sample count n
+     - cleared
+     - unaffected
+   * - Frame control
+     - IDLE, ``store_half`` 0, ``half_busy`` 0
+     - unaffected
+   * - Pass, lanes, queue, skid
+     - emptied, results in flight are lost
+     - unaffected
+   * - North port
+     - ``north_valid`` 0, ``north_index`` restarts at 0
+     - unaffected
+   * - STATUS, DROPS
+     - 0
+     - unaffected
+   * - Snapshots
+     - defaults, ``last`` 0
+     - unaffected
+   * - OFFSET, HYP registers
+     - kept
+     - defaults (0)
+   * - Commit
+     - an armed commit is dropped
+     - an armed commit is dropped
+   * - AXI channels
+     - ready low until the reset ends, held requests kept and performed afterwards
+     - holders emptied, responses dropped, ready low until both resets have ended
+
+After an aclk reset alone the clk side runs on. Frames are stored and processed with the snapshots they
+already have, and a stored frame without a new commit copies snapshot[last], not the cleared registers.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - clk 1.0 GHz, aclk 500 MHz
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - both 100 MHz, edges aligned
+     - clock gates open, reset synchronisers bypassed, scan chains shift
+
+``scan_en`` is also the test enable of every clock gate (``rwc_clock_gate`` on ICGx1). The gates stop the
+dump register between dumps, the lanes while no pass is in the lane pipeline, and the register file between
+register writes. Leaving ``shift`` needs a reset of both domains.
+
+Scan uses 8 chains, seven on clk and one on aclk, stitched by location after placement. ``scan_in`` is
+unused and ``scan_out`` is tied to 0 in the RTL until the stitching. ASAP7's SDFHx1 has only an inverted
+output, so the data inverts along a chain, and the scan shift simulation accounts for the polarity of each
+chain. No chain ends on the first stage of a reset synchroniser.
+
+
+Floorplan
+=========
+
+The core is a rectangle twice as tall as wide, sized so that standard cells and macros fill 56% of it at
+the floorplan. The sizes below are the starting estimate. The cell area is replaced by the figure of the
+first synthesis, the other rows follow from it by the same arithmetic, and the outline is fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Derivation
+   * - ``cell_area_um2``
+     - 6,600
+     - about 50,000 cells with scan, 0.132 µm² each
+   * - ``macro_area_um2``
+     - 7,022
+     - 4 × 16.72 × 84.0 + 2 × 16.72 × 42.0
+   * - ``utilization``
+     - 0.56
+     - the specification's starting utilization
+   * - ``core_area_um2``
+     - 24,300
+     - (6,600 + 7,022) / 0.56 = 24,325
+   * - ``core_width_um``
+     - 110
+     - (24,325 / 2)\ :sup:`1/2` = 110.3
+   * - ``core_height_um``
+     - 220
+     - 2 × ``core_width_um``
+   * - ``south_band_um``
+     - 76
+     - lag array density, below
+   * - ``bank_band_um``
+     - 84
+     - height of a bank macro
+   * - ``north_band_um``
+     - 60
+     - ``core_height_um`` - 76 - 84
+   * - ``die_margin_um``
+     - 1.08
+     - four rows between the core and the die edge, for the pins
+   * - ``macro_halo_um``
+     - 2
+     - rows cut back around each macro
+   * - ``pin_strip_um``
+     - 5
+     - strip along each macro's pin edge, placed to at most 50% density
+
+The rounded core of 110 × 220 µm is 24,200 µm², which puts the starting utilization at 56.3%. The flow
+snaps the core to the row and track grid and adds ``die_margin_um`` on every side for the die. The strip
+along each macro's pin edge is kept half empty because the macro inputs need hold buffers after the clock
+tree, close to their pins.
+
+Bands
+-----
+
+Data moves from south to north. Samples go into the lag array, dumps go up into the bank channels, reads
+go up into the lanes, and results go into the queue and out north. The core is cut into three bands in
+that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (µm)
+     - Contents
+   * - south
+     - 0 to 76
+     - west and east port registers next to their pins, lag array in four columns of 16 lags (column b under
+       bank b), dump registers beside their accumulators, code line along the columns, AXI register file and
+       reset synchronisers at the centre of the south edge
+   * - banks
+     - 76 to 160
+     - ``bank0`` to ``bank3`` and the two channels between them, which hold the bank port registers, the read
+       registers and the slot select
+   * - north
+     - 160 to 220
+     - crossbar, twiddle table, lanes and pass sequencer in the centre, ``queue0`` and ``queue1`` in the
+       corners, north port registers at the centre of the north edge
+
+The bank band is as tall as a bank macro. The other 136 µm are split by cell area. The south band holds the
+lag array (20,000 cells), the code line, dump and store control (8,000) and the register file with the
+reset synchronisers (about 800), about 28,800 cells or 3,800 µm². The north band holds about 19,200 cells,
+2,530 µm², beside 1,404 µm² of queue macros. The channels take the remaining 2,000 cells or so, in
+3,622 µm², and leave most of their area for the wiring between the bands. Equal density in the two outer
+bands would give 74 µm and 62 µm. We give the south band 2 µm more because the sample and code fan-out to
+the accumulators makes it the harder one to route. That leaves the south band at 3,800 / 8,360 = 45% and
+the north band at 2,530 / (6,600 - 1,404) = 49%.
+
+Macros
+------
+
+The macros block M1 to M4 only, so nets cross them on M5 and M7. Their signal pins lie on the left edge on
+M4, and each macro is oriented so that its pins face the channel or the centre that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower-left corner in the core (µm)
+     - Pins face
+   * - ``bank0``
+     - ``fakeram_256x128``
+     - MY
+     - (0, 76)
+     - channel A (east)
+   * - ``bank1``
+     - ``fakeram_256x128``
+     - R0
+     - (38.28, 76)
+     - channel A (west)
+   * - ``bank2``
+     - ``fakeram_256x128``
+     - MY
+     - (55.00, 76)
+     - channel B (east)
+   * - ``bank3``
+     - ``fakeram_256x128``
+     - R0
+     - (93.28, 76)
+     - channel B (west)
+   * - ``queue0``
+     - ``fakeram_256x64``
+     - MY
+     - (0, 178)
+     - centre (east)
+   * - ``queue1``
+     - ``fakeram_256x64``
+     - R0
+     - (93.28, 178)
+     - centre (west)
+
+``bank0`` and ``bank3`` are flush with the west and east edges, and ``bank1`` and ``bank2`` stand back to
+back at the centre line. The four banks take 4 × 16.72 = 66.88 µm of the 110 µm width, which leaves two
+channels of (110 - 66.88) / 2 = 21.56 µm, channel A from x = 16.72 to 38.28 and channel B from 71.72 to
+93.28. Each channel serves the pair of banks whose pins face it. The queues sit flush with the north edge
+in the corners, 42 µm tall, which leaves 18 µm of the north band below them for logic.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Placement
+   * - west
+     - M4 and M6
+     - 25
+     - sample stream in, centred on the mid-height of the south band (``stream_pin_y_um`` = 38)
+   * - east
+     - M4 and M6
+     - 25
+     - sample stream out, each pin at the same y and on the same layer as its west pin
+   * - north
+     - M5
+     - 44
+     - results, at the centre of the edge
+   * - south
+     - M5
+     - 120
+     - ``clk`` and ``aclk`` at the centre, resets beside them, the AXI channels on either side, scan at the
+       outer ends
+
+The west and east pins mirror each other, so ``east_*`` of one instance meets ``west_*`` of its east
+neighbour pin to pin. M4 and M6 run horizontally and M5 vertically in ASAP7, so every pin leaves on a layer
+in the direction of its edge. Signal routing uses M1 to M7. M8 and M9 belong to the SoC grid.
+
+
+Clocking
+========
+
+``clk`` and ``aclk`` enter at the centre of the south edge. ``aclk`` is divided from ``clk`` in the SoC with
+rising edges aligned, so every path between the domains is a synchronous single-cycle path with no
+synchroniser on data, and a command from aclk to clk is sent as a toggle.
+
+The clk tree carries the lag array (about two thirds of the flops), the bank channels and the north band.
+The SRAM clock pins hang on the register tree, with no separate macro tree. The targets at SS, measured as
+nominal arrivals on the routed database, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - insertion delay
+     - at most 350 ps
+   * - skew
+     - at most 80 ps
+   * - west and east port registers
+     - within 30 ps of each other, west never later than east
+   * - north port registers
+     - no later than the mean arrival
+   * - aclk insertion
+     - balanced to the clk insertion
+
+The west and east port registers sit 110 µm apart with the clock pin between them. A tree that splits near
+the root would leave about 250 ps of their insertion unshared, and 5% OCV on that alone costs about 25 ps.
+They therefore hang on one dedicated branch that builds its delay before it splits into two short mirrored
+arms, so only the arms are unshared. Keeping the west registers no later than the east ones means that the
+hold of the abutted path does not depend on skew inside the block.
+
+The north port registers sit about 220 µm from the clock pin. They are clocked no later than the mean
+arrival because port budgets count from it, and a late launch would come out of the north output budget.
+The aclk tree is balanced to the clk insertion because the two domains exchange single-cycle paths in both
+directions.
+
+
+Timing budgets
+==============
+
+At 1.0 GHz, with 30 ps of setup uncertainty, about 35 ps of OCV on the unshared clock paths and 5% on the data
+path, about (1,000 - 30 - 35) / 1.05 ≈ 890 ps remain for clock-to-output, logic and setup on an internal path.
+The SRAM Liberty is a single typical view, so paths through the macros carry a 10% derate, and their figures
+are estimates. Every port is registered next to its pin, and port budgets count from the mean clock arrival at
+the port registers.
+
+West and east. Across an abutted boundary the east port register of one instance feeds the west port
+register of the next, and the two sides share one period. The specification gives 350 ps of external delay
+at both. Taken alone, that lets each side use 650 ps, and two sides together 1,300 ps. We hold each side's
+own share to 350 ps instead, by setting 650 ps as the maximum external delay on the west inputs and the
+east outputs, which is stricter than the specification. The abutted path then uses at most 700 ps, and the
+remaining 300 ps cover the 30 ps uncertainty, OCV on the two instances' clock paths and the skew of the SoC
+tree between neighbours. The minimum external delay is 0 on both, so each block repairs hold for the fastest
+neighbour. The flat timing of the two-instance pair at SS and FF checks the boundary.
+
+North. The specification gives 550 ps of external delay, which leaves 450 ps inside the block.
+``north_ready`` is the one input without a port register. It drives the enable of the north output register
+and the skid register directly, and its 450 ps covers that enable tree.
+
+AXI4-Lite. The specification gives 900 ps of external delay on the 2,000 ps aclk period, which leaves
+1,100 ps inside the block.
+
+Between the domains, a clk-to-aclk path can be captured one clk period after launch, so every crossing path
+is timed at 1,000 ps in both directions. No multicycle path is used.
+
+The reset inputs are asynchronous. Their paths to the reset synchronisers are bounded with a maximum delay of
+1,000 ps and have no hold check, because the synchronisers release them. The budget of every port is
+listed in the TOWER-RWC interface document, section Ports.
+
+The scan ports carry 500 ps of external delay, which matters only in ``shift`` at 100 MHz.
+
+
+Power grid
+==========
+
+The grid uses M1 rails and M2 follow-pins, M5 vertical and M6 horizontal straps, and M7 vertical straps
+that are the block's supply pins. The SoC's M8 and M9 grid lands on the M7 straps, and the block's feed
+points are the crossings of its M7 straps with the SoC's M8 straps. The M4 supply pins of the macros are
+strapped from M5.
+
+Static IR drop is limited to 2% per rail over the hierarchy. Because the drops of the levels add, the limit is
+split between them. ``tower_rwc`` has 1.5%, and the grid of the two-instance pair, which stands for the SoC
+grid, has 0.5%. The analysis counts 5 mW for each 256x128 macro and 3 mW for each 256x64 macro, 26 mW for the
+six, and takes the logic's power from the activity of the workload run.
