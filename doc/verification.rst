@@ -1,0 +1,272 @@
+======================
+TOWER-RWC verification
+======================
+
+The block is verified at its ports by one self-checking testbench, ``tb/tower_rwc_tb.sv``, against vectors
+that a Python reference model writes. The model is written from the TOWER-RWC specification and the
+TOWER-RWC interface document, not from the RTL. Every run drives the real top level (``tower_rwc`` with its
+default ``LAGS``) and checks every north result, every AXI response and the east pass-through in every cycle.
+
+
+Reference model
+===============
+
+``model/rwc_model.py`` uses the Python standard library only and takes ``LAGS`` as a parameter (48 to 64 in
+steps of 4). It runs over the per-cycle stimulus of one test and holds the state that decides what the
+ports show:
+
+- the two reset synchronisers, so that samples at the first two clk edges after a ``rst_n`` release are
+  dropped and the sample at the third edge is sample 0,
+- the register file with byte strobes, unmapped addresses and address bits [1:0] ignored,
+- the commit toggles, both snapshots and ``last``, including the cases C-1 to C-4 of the design review,
+- the frame control (IDLE, IN_FRAME, SKIP), framing and overrun discards, ``store_half`` and the counters,
+- the code history over all valid samples since the clk reset, in frames or not.
+
+The arithmetic is bit-exact. A stored value is sat16(floor((P + 2) / 4)). The pass uses shift(h, s) =
+clamp(floor((RATE × s + 8) / 16), -8, 7), phase(h, s) = STEP × s mod 65,536, the 128-entry eighth-wave table
+with C[0] limited to 2,047, the octant mapping of the specification, the three-multiplication rotation,
+floor((y + 128) / 256) per product, 24-bit saturating accumulation and sat16(floor((acc + 128) / 256)) for
+the result. Results of a stored frame are listed in index order h × BINS + bin, frames in the order in
+which they completed. A clk reset keeps only the results already transferred.
+
+The model does not simulate the pipeline. Where the outcome depends on when a pass ends, it estimates the
+schedule: ``frame_done`` 12 cycles after the last sample, 128 × BINS issue cycles (4,096 at ``LAGS`` = 48),
+(``LAGS`` + 15) / 16 stall cycles per dump of the next frame (three at 48), queue credit for 256 groups, and
+16 cycles of pipeline. The pass ends, and PASS_BUSY falls, when it issues its last read, however many of its
+results are still waiting for the north port. We require every such decision to be at least 300 cycles away
+from its estimate:
+
+- the overrun check at every frame strobe against ``frame_done`` and the pass end of that half,
+- PASS_BUSY in every STATUS read,
+- the number of results transferred before a clk reset (``north_ready`` is held low for 300 cycles first).
+
+Status bits that follow the stream (IN_FRAME, FRAMING, OVERRUN and the counters) get 16 cycles. A write whose
+edge is not exact, because it waited out a reset, must be 16 cycles plus its uncertainty away from any frame
+strobe. The generator stops with ``TimingHazard`` when a test breaks one of these rules, so the vectors hold
+for any pipeline that keeps within the margins.
+
+Queue credit is counted exactly, in groups. A group takes an entry when its first read issues, and the entry
+comes back when the drain reads it. The drain reads an entry as soon as no more than seven earlier results
+wait in its two word registers, the skid register and the north output register. The specification does not
+state this depth. The model takes it from the drain as built, and the backpressure run, which ends a pass on
+the last credit, depends on it.
+
+
+Vectors
+=======
+
+``model/gen_cases.py`` builds the stimulus of every run, runs the model over it and writes
+``tests/cases/<run>/``. The files are read by ``$readmemh``. Each starts with a comment line that names the
+generator, and each ends with an all-ones word that the testbench checks against the counts in
+``config.hex``. All runs together take about 190 KB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``config.hex``
+     - ``LAGS``, record and result counts, end and watchdog cycles, generator seeds, stream digest, figure flag
+   * - ``stream.hex``
+     - stream records: idle cycles, or valid samples with strobes from the frame index or forced, optional
+       valid gaps, constant or generated I, Q and chip
+   * - ``axi.hex``
+     - AXI operations: issue aclk edge, address, data, strobes, channel skew, response-ready delay, expected
+       response and read data with mask, exact-timing, reset-cut and queued flags
+   * - ``ready.hex``
+     - ``north_ready`` rules: low, high or random from a given cycle or after a given number of transfers
+   * - ``reset.hex``
+     - ``rst_n`` and ``aresetn`` levels from given cycles
+   * - ``results.hex``
+     - expected results in order, {index[9:0], I[15:0], Q[15:0]}
+
+Samples are not stored. The testbench and the generator both step a 32-bit xorshift generator
+(x ^= x << 13, x ^= x >> 17, x ^= x << 5) once per clk cycle and take I from bits [9:0], Q from [19:10], the
+chip code from [21:20], the strobes of invalid cycles from [22] and [23], and the number of gap cycles after a
+valid sample from [25:24] masked by the record. Invalid cycles carry generated data and strobes, which the
+block must ignore and pass east. The testbench hashes every driven west word of the program (FNV-1a
+multiplier, 32 bits) and fails when the hash differs from the generator's, so a difference in expansion shows
+as a stimulus error and not as a result mismatch.
+
+An AXI operation marked exact must be performed at the aclk edge the generator planned, one edge after both
+channels are held (``a + |skew| + 1`` for a write issued at aclk edge a). The testbench measures that edge at the
+rising ``axi_bvalid`` or ``axi_rvalid`` and fails when it differs. The commit timing tests rest on this.
+
+The testbench runs one operation per channel at a time. The exception is a read marked queued, which starts
+while earlier reads still wait for ``axi_rready``, so that its address waits in the slave's holder.
+
+
+Testbench
+=========
+
+``clk`` has the period of ``+period_ns`` and ``aclk`` twice that. ``aclk`` toggles at every rising edge of
+``clk``, so the rising edges are aligned and aclk edge a is clk edge 2a. Outputs are sampled and inputs
+driven at the falling edge of ``clk``. ``scan_en``, ``scan_mode`` and ``scan_in`` stay 0. ``+test=<run>``
+selects the vectors. The testbench does not override ``LAGS`` and prints the value from the vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - north results
+     - every transfer (``north_valid`` and ``north_ready`` at a rising edge) equals the next expected
+       {index, I, Q}, none is missing at the end and none follows in 64 quiet cycles
+   * - north protocol
+     - valid and data hold until transferred, ``north_valid`` is 0 after every edge that the clk reset saw
+   * - pass-through
+     - from edge 3 on, all 25 east signals equal the west values driven one edge earlier at the register,
+       that is two cycles at the pins, and ``east_valid`` is masked by a two-flop model of the clk reset
+       synchroniser
+   * - AXI responses
+     - BRESP, RRESP and masked RDATA as expected, responses held until taken, no response without a request
+   * - AXI timing
+     - exact operations performed at the planned edge, an operation is never issued late
+   * - AXI holders
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 while their holder is full, from the
+       handshake to the edge that performs the access
+   * - AXI in reset
+     - from the third aclk edge of a reset of either domain, the ready outputs are 0 and no response rises,
+       and during ``aresetn`` ``axi_bvalid`` and ``axi_rvalid`` are 0
+   * - AXI after reset
+     - a request presented across a release is accepted by the fourth aclk edge after it
+   * - stimulus
+     - the hash of the driven stream equals the generator's
+   * - watchdog
+     - the run fails 4,000 cycles after the last estimated result
+
+The run ends when all results and all operations are done, the planned end cycle has passed and 64 quiet
+cycles follow. The last line is ``BENCH PASS`` or ``BENCH FAIL``, after at most 20 error lines. The workload
+run prints ``FIGURE frame_cycles N``, the mean spacing between the first results (index 0) of consecutive
+frames. The last frame's pass sees no dump stalls and would end early, so its last result would understate
+the frame period by about 50 cycles.
+
+
+Runs
+====
+
+Cycle counts are clk cycles of the run, and times are the Verilator CPU time of each run in the sign-off
+bench check, at ``LAGS`` = 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 20 8 8
+
+   * - Run
+     - Stimulus
+     - Covers
+     - Cycles
+     - Time (s)
+   * - workload
+     - Four frames back to back at one sample per cycle with ``north_ready`` high, a new set committed for
+       every frame, then a valid gap. STATUS is read while each pass runs and after it has ended. Prints
+       ``frame_cycles`` (8,192).
+     - DR-1, DR-6, DR-12, throughput, power activity
+     - 37,859
+     - 1.4
+   * - backpressure
+     - Five frames back to back, with ``north_ready`` low after 503 transfers. The drain then holds exactly
+       the entries that the third pass needs, so that pass ends on the last queue credit and STATUS shows
+       PASS_BUSY at 0 with the queue full. The fourth pass stops on credit at its first group, and the fifth
+       frame is stored in the half that the third pass left. Two frames and 65,543 single strobes are then
+       discarded by overrun while a commit is armed. After the release every result of the stalled passes is
+       checked, the commit goes to the next stored frame and OVERRUN_DROPS reads 0xFFFF before its clear.
+     - DR-4, overrun, queue full, pass end on the last credit, counter saturation
+     - 128,551
+     - 3.2
+   * - gaps
+     - One frame with random valid gaps of up to one or up to three cycles after each sample, except in
+       one quarter of the frame, preceded by valid samples outside any frame, then 9,000 idle cycles.
+       ``north_ready`` is random throughout.
+     - DR-1, history outside frames, skid
+     - 23,350
+     - 0.6
+   * - framing
+     - Frame 1 takes a commit and is discarded by a stray ``west_seg`` while frame 0 dumps its last segment.
+       Then two strobes in a row, a strobe without ``west_seg``, a missing segment strobe, a strobe one
+       sample into a frame, a short frame and an extra segment strobe. The next full frame has no commit. A
+       status clear meets a framing discard at one clk edge, and FRAMING_DROPS is saturated.
+     - DR-2, C-1, status clear order, counter saturation
+     - 94,799
+     - 2.3
+   * - extremes
+     - Rates of -128 to 127 (shift -8 and +7, saturated and at the rounding points), steps that wrap, an
+       offset 0 frame and an offset 511 frame, segments of constant -512 and 511, and segments of reserved
+       chips.
+     - shift and phase generation, offsets, reserved chip
+     - 21,175
+     - 0.5
+   * - saturation
+     - Full-scale frames (I and Q of -512 with chip -1, then chip +1) after 700 samples of the same chip.
+       Slowly rotating steps saturate the partial sums, both signs of both lane accumulators and the
+       positive 16-bit results.
+     - number formats
+     - 21,675
+     - 0.6
+   * - axi
+     - Every register, defaults, byte strobes, bits that do not exist, read-only registers, unmapped and
+       unaligned addresses, a read and a write of one register at one edge, channel skew both ways and slow
+       response ready. An address held seven edges ahead of its data and the reverse, and two reads queued
+       behind a response that ``axi_rready`` holds for nine edges, the second presented while the first
+       waits in the holder. Commits at E = W, E = W + 2, E = W - 1 and E = W + 1 on short frames, and a
+       commit at W + 1 while one is armed. Then commit, none, commit on full frames with register writes at
+       the strobe edge and one edge after.
+     - DR-6, C-3, commit timing, AXI holders
+     - 35,921
+     - 0.9
+   * - reset_clk
+     - The first frame runs on the defaults though the registers hold a set. ``rst_n`` alone in mid-frame and
+       mid-pass with a commit armed, an access blocked in the reset and one in the first cycle after it,
+       samples from the first edge after the release with the next frame strobe on the first captured sample,
+       and a read of every register. A second ``rst_n`` alone with a commit written during the reset.
+     - C-2, C-4, DR-5, reset release
+     - 36,829
+     - 0.9
+   * - reset_aclk
+     - ``aresetn`` alone in mid-frame and mid-pass with a commit armed and a write whose address is held
+       while its data waits, accesses in the first cycle after it and a read of every register. The next
+       frame has no commit and must keep the snapshot from before the reset.
+     - DR-3, DR-5
+     - 32,515
+     - 0.9
+
+The nine runs take about 11 s of CPU time together. Every run also checks the pass-through and every result
+index at the chosen ``LAGS`` (DR-12).
+
+Each check was seen to fail once: a flipped result bit, a missing expected result, a changed stimulus hash, a
+wrong read value, a wrong response code, a commit moved by one aclk edge, a ``rst_n`` release one edge early
+and one edge late, a pass-through of three cycles in place of two, an address or read ready raised while its
+holder was full, and a group that stops on queue credit after its first read.
+
+
+Rerunning
+=========
+
+The vectors are regenerated with ``python3 model/gen_cases.py`` (``--lags N`` for another ``LAGS``, about
+10 s), and the result is committed together with the generator. The testbench is built and run from the
+project root as follows. The build also needs a Verilog model of the kit clock gate ``ICGx1_ASAP7_75t_R``
+(a latch on the low phase of CLK holding ENA or SE, ANDed with CLK), shown here as ``icg_model.sv``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module tower_rwc_tb -Mdir build/tb/obj \
+       tb/tower_rwc_tb.sv rtl/*.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv icg_model.sv
+   build/tb/obj/Vtower_rwc_tb +test=workload +period_ns=1
+
+
+Not covered
+===========
+
+- Pipeline latencies are checked only within the margins above. The exact edges of IN_FRAME (W + 1), of
+  the status events (W + 2) and of ``frame_done`` are not checked, except that a status clear at E = W + 1
+  must meet the event of the sample at W.
+- An access performed at the first aclk edge after ``rst_n`` falls, and a status clear that meets a reset,
+  are not exercised.
+- A framing discard and an overrun raised by one sample are not exercised. We found no sequence that
+  reaches it, because the frame in progress holds the half that a new strobe would need.
+- ``LAGS`` other than the default runs in the model only, because the testbench does not override it. The
+  generator builds every run at 52 to 64 without a timing hazard, but those vectors are not simulated.
+- Scan shift (``scan_en`` and ``scan_mode`` at 1) and unknown values are left to the scan shift and
+  four-state reset simulations.
+- AXI traffic is directed. No long random sequence of overlapping accesses is run. Writes are never
+  queued, so a write held in the holders behind a raised ``axi_bvalid`` is not exercised.
