@@ -203,11 +203,17 @@ module rwc_result_queue #(
     end
   end
 
+  // The successor is kept ready in its own register, so north_ready only selects it. Counting
+  // behind north_ready left 5 ps of the 450 ps that the input has inside the block.
+  logic [9:0] index_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       north_index <= 10'd0;
+      index_next <= 10'd1;
     end else if (north_valid && north_ready) begin
-      north_index <= north_index == 10'(RESULTS - 1) ? 10'd0 : north_index + 10'd1;
+      north_index <= index_next;
+      index_next <= index_next == 10'(RESULTS - 1) ? 10'd0 : index_next + 10'd1;
     end
   end
 
