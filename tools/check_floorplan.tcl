@@ -108,9 +108,12 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_H
 }
 
 # DATABASE
-# The placed database of the run, unless openroad was started with -db.
+# The placed database of the run, unless openroad was started with -db or PLACED_ODB names another.
 if {[ord::get_db_block] eq "NULL"} {
   set placed_file [file join $::env(RESULTS_DIR) 3_place.odb]
+  if {[info exists ::env(PLACED_ODB)]} {
+    set placed_file $::env(PLACED_ODB)
+  }
   if {![file exists $placed_file]} {
     puts "MISS: $placed_file is missing"
     exit 1
@@ -237,6 +240,14 @@ if {[dict size $macros] == 6} {
 # KEEP-OUTS
 # Rows stop a halo short of every macro, and each macro has a placement blockage along its pin
 # edge. Rows are judged rather than cells, because cells overlap freely before legalisation.
+# The strips are released after global placement, so they are read from the floorplan database.
+set strip_blockages {}
+set keepout_db ""
+if {[file exists $floorplan_file]} {
+  set keepout_db [odb::dbDatabase_create]
+  odb::read_db $keepout_db $floorplan_file
+  set strip_blockages [[[$keepout_db getChip] getBlock] getBlockages]
+}
 set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 if {$halo_x <= 0 || $halo_y <= 0} {
@@ -257,7 +268,7 @@ dict for {name inst} $macros {
   }
   set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
   set strip 0
-  foreach blockage [$block getBlockages] {
+  foreach blockage $strip_blockages {
     set blockage_box [$blockage getBBox]
     if {([$blockage_box xMin] == $pin_edge || [$blockage_box xMax] == $pin_edge)
         && [$blockage_box yMin] < [$box yMax] && [$blockage_box yMax] > [$box yMin]} {
@@ -267,6 +278,9 @@ dict for {name inst} $macros {
   if {!$strip} {
     miss "$name has no placement blockage along its pin edge"
   }
+}
+if {$keepout_db ne ""} {
+  odb::dbDatabase_destroy $keepout_db
 }
 
 # PINS
@@ -446,6 +460,27 @@ if {[llength $scan_flops] == 0} {
     }
   }
 }
+
+# SUPPLIES
+# Every supply pin of every instance, macros and taps included, is on VDD or VSS.
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      incr loose
+      if {$loose <= 5} {
+        miss "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+      }
+    }
+  }
+}
+puts "CHECK supplies: $loose supply pins off VDD and VSS"
 
 # VERDICT
 if {[llength $misses] > 0} {

@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# BLOCK FLOW SETTINGS
+DESIGN        = tower_rwc
+DESIGN_CONFIG = flow/$(DESIGN)/config.mk
+WORK_HOME    ?= build/$(DESIGN)
+STAMPS        = $(WORK_HOME)/stamps
+NUM_CORES    ?= 8
+SDC_FILE     ?= constraints/flow.sdc
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can extend it. Without
+# DFFHQx4 Yosys maps flops to DFFHQN, which has a scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: all synth floorplan gplace place cts route final test early check-floorplan FORCE
+all: final
+
+# STAGE INPUTS
+# ORFS rebuilds a stage only when a file it knows is newer than its result, and it knows
+# neither the hooks nor the settings. Each stage here hashes its own scripts and its section
+# of config.mk, and runs again when that hash or an earlier stage changes. Sections that no
+# later stage claims count for synthesis, which every stage follows.
+BLOCK_DIR = flow/$(DESIGN)
+
+stage_settings = awk '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } $(1)' $(DESIGN_CONFIG)
+
+synth_inputs       = $(VERILOG_FILES) $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
+synth_settings     = $(call stage_settings,section !~ /^(FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$$/); \
+	echo '$(DONT_USE_CELLS)'
+floorplan_inputs   = $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl \
+	$(wildcard $(BLOCK_DIR)/scan_swap.tcl)
+floorplan_settings = $(call stage_settings,section == "FLOORPLAN")
+place_inputs       = $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/detail_place.tcl $(wildcard $(BLOCK_DIR)/scan_stitch.tcl)
+place_settings     = $(call stage_settings,section == "PLACEMENT")
+cts_inputs         = $(BLOCK_DIR)/clock.tcl $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
+cts_settings       = $(call stage_settings,section == "CLOCK TREE")
+route_settings     = $(call stage_settings,section == "ROUTING")
+final_settings     = $(call stage_settings,section == "FINISHING")
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) /dev/null > $@.new
+	@{ $($*_settings); } >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# TOWER_RWC BLOCK
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement alone, for CI. It shares the stamp inputs of the whole placement stage.
+gplace: $(STAMPS)/gplace.done
+$(STAMPS)/gplace.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# CHECKS
+RESULTS        = $(WORK_HOME)/results/asap7/$(DESIGN)/base
+SIGNOFF_CORES ?= 8
+
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(SIGNOFF_CORES)
+
+early: $(STAMPS)/gplace.done
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+check-floorplan: $(STAMPS)/gplace.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/3_3_place_gp.odb

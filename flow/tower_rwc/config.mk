@@ -1,0 +1,72 @@
+export DESIGN_NAME     = tower_rwc
+export DESIGN_NICKNAME = tower_rwc
+export PLATFORM        = asap7
+
+BLOCK_DIR = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE       ?= constraints/flow.sdc
+
+# ORFS drops SDC_FILE after synthesis, and the clock tree step reads the constraints again.
+export BLOCK_SDC_FILE  = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# The fakeram views are typical only, so the same file serves both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+
+# ORFS takes the ABC clock period from the text of the SDC, and the flow constraints only source
+# the block's own file.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ABC's area script maps for delay here, and it pushes the SLVT share towards the 35% limit.
+export ABC_AREA        = 0
+
+# FLOORPLAN
+# Core 2:1 tall, sized so that the cells (scan flops included) and macros fill 56% of it.
+export CORE_AREA       = 1.08 1.08 125.172 249.48
+export DIE_AREA        = 0 0 126.252 250.56
+
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS  = $(BLOCK_DIR)/pins.tcl
+export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# PLACEMENT
+export PLACE_DENSITY   = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
+
+# CLOCK TREE
+# clock.tcl runs on both sides of clock_tree_synthesis. Timing repair waits for its second
+# pass, which reads the constraints again against the built tree.
+export PRE_CTS_TCL     = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL    = $(BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST    = BUFx12_ASAP7_75t_L
+# Hold is repaired with 10 ps to spare, because the abutted pair timed flat reads hold inside
+# a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
