@@ -5,11 +5,14 @@ TOWER-RWC interface
 TOWER-RWC has three data interfaces. The sample stream enters at the west edge and leaves at the east edge,
 the results leave north on a valid/ready stream, and the configuration is written over AXI4-Lite at the south
 edge, where the clocks, resets and scan ports also enter. Every input of these three interfaces is captured by
-a port register next to its pin, and every output is driven straight from a port register. The one exception
-is ``north_ready``, which drives the enables of the north output register and the skid register directly.
+a port register next to its pin, and every output is driven straight from a port register. There are two
+exceptions. ``north_ready`` drives the enables of the north output register and the skid register directly,
+and the AXI4-Lite valid and ready inputs reach the holding and response registers through their handshake
+logic.
 
 The function behind the ports, the number formats and the schedule are given in the TOWER-RWC
-specification. Figures here are for ``LAGS = 64`` unless a formula is given.
+specification. Figures here are for ``LAGS`` = 48, the default of the top module, unless a formula is
+given.
 
 
 Clocks and edges
@@ -348,7 +351,7 @@ is 1, it and the data hold until the result is transferred. ``north_valid`` neve
 ``north_ready`` in the same cycle. ``north_ready`` may change at any edge and may stay low for any time.
 
 ``north_i`` and ``north_q`` are signed 16-bit results. ``north_index`` is ``h * BINS + bin``. It counts
-transfers modulo ``RESULTS`` (768) from 0 after a clk reset, and every frame delivers exactly ``RESULTS``
+transfers modulo ``RESULTS`` (512) from 0 after a clk reset, and every frame delivers exactly ``RESULTS``
 results in index order, so the count and the index always agree. At most one result is transferred per
 cycle, and results may arrive with gaps.
 
@@ -487,14 +490,16 @@ Addresses 0x14 to 0x3C and 0x80 to 0xFC are unmapped.
 - FRAMING and OVERRUN. Each is set when a frame is discarded for that reason and stays set. Writing 1 with
   ``axi_wstrb[0]`` = 1 clears the bit and its DROPS counter, FRAMING_DROPS for FRAMING and OVERRUN_DROPS for
   OVERRUN. Writing 0 has no effect. The clear is applied at the clk edge after E.
-- PASS_BUSY is 1 while a pass runs or is pending (``half_busy`` of either half). IN_FRAME is 1 while a
-  stored frame is being received.
+- PASS_BUSY is 1 while a pass runs or is pending (``half_busy`` of either half). It falls when the pass
+  issues its last read to the banks, not when its last result leaves the block, so results of that pass
+  can still be waiting for the north port when it reads 0. IN_FRAME is 1 while a stored frame is being
+  received.
 - OVERRUN_DROPS and FRAMING_DROPS count the frames discarded for each reason and saturate at 0xFFFF.
 - FRAMING, OVERRUN and the counters change at edge W + 2 of the sample that causes the change, and
   IN_FRAME at edge W + 1.
 - OFFSET is the code offset in samples (0 to 511). RATE is the shift rate, signed, in 1/16 bin per segment.
   STEP is the phase step in 2\ :sup:`-16` turn per segment. Bits [15:8] of HYP[h] do not exist.
-- INFO reads 0x0000_3040 at ``LAGS`` = 64.
+- INFO reads 0x0000_2030 at ``LAGS`` = 48.
 
 Commit timing
 -------------

@@ -17,13 +17,14 @@ document.
 Size parameter
 ==============
 
-The top module is ``tower_rwc #(parameter int LAGS = 64)``. ``LAGS`` is a multiple of 4 from 48 to 64, and
+The top module is ``tower_rwc #(parameter int LAGS = 48)``. ``LAGS`` is a multiple of 4 from 48 to 64, and
 every other figure follows from it:
 
 - ``BINS = LAGS - 16`` range bins, bin ``b`` being lag ``b + 8``
 - ``GROUPS = BINS / 4`` groups of four bins
 - ``RESULTS = 16 * BINS`` results per frame
-- a code history of ``512 + LAGS`` chips
+- a code history of ``511 + LAGS`` chips
+- ``(LAGS + 15) / 16`` dump writes per segment
 - ``128 * BINS`` read cycles per hypothesis pass
 
 .. list-table::
@@ -34,40 +35,69 @@ every other figure follows from it:
      - GROUPS
      - RESULTS
      - Code history
+     - Dump writes
      - Pass reads
    * - 48
      - 32
      - 8
      - 512
-     - 560
+     - 559
+     - 3
      - 4,096
    * - 52
      - 36
      - 9
      - 576
-     - 564
+     - 563
+     - 4
      - 4,608
    * - 56
      - 40
      - 10
      - 640
-     - 568
+     - 567
+     - 4
      - 5,120
    * - 60
      - 44
      - 11
      - 704
-     - 572
+     - 571
+     - 4
      - 5,632
    * - 64
      - 48
      - 12
      - 768
-     - 576
+     - 575
+     - 4
      - 6,144
 
-``LAGS`` is set at the first synthesis to bring the cell count nearest 50,000. Figures in this document are
-for ``LAGS = 64`` unless a formula is given.
+The rule was to set ``LAGS`` at the first synthesis to the value in this range whose cell count comes nearest
+50,000. The first synthesis of the full design gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - Cells
+     - Area with the six macros (µm²)
+     - Standard cells (µm²)
+     - Run
+   * - 64
+     - 81,971
+     - 17,423
+     - 10,401
+     - ``synth-lags64``
+   * - 48
+     - 73,914
+     - 16,330
+     - 9,308
+     - ``synth-lags48``
+
+``LAGS`` = 48 comes nearest, so it is the default of the top module. The count is still well above the plan's
+estimate of 50,000, and we take about 74,000 cells as the planned size, within the specification's limit of
+100,000 cells. Figures in this document are for ``LAGS`` = 48 unless a formula is given.
 
 
 Function
@@ -115,9 +145,10 @@ For segment s and lag l (0 to ``LAGS - 1``) the partial sums are
    P_Q[s][l] = \sum_{n \in s} Q[n]\, c[n - \mathrm{offset} - l]
 
 over the 256 valid samples of the segment. The offset (0 to 511) comes from the frame's snapshot and
-applies from the frame's first sample. The code history holds the last ``512 + LAGS`` chips and shifts on
-every valid sample, including samples outside a frame and in discarded frames, so a new offset is exact
-from the first sample of its frame.
+applies from the frame's first sample. The code history holds chip n and the chips before it, ``511 + LAGS``
+in all (559), because the farthest chip that a lag reads is c[n - 511 - (``LAGS`` - 1)]. It shifts on every
+valid sample, including samples outside a frame and in discarded frames, so a new offset is exact from the
+first sample of its frame.
 
 The lag array counts the valid samples of a segment itself. A segment closes on its 256th valid sample, and
 its sums are then rounded to 16 bits and written into the banks (the dump). A frame is therefore complete a
@@ -144,8 +175,9 @@ edge W by the first rule that applies:
    ``frame_done`` for that half.
 3. The state is IDLE or SKIP. The sample is ignored and no error is raised.
 
-Framing errors and overruns are counted separately in DROPS, one count per discarded frame. One sample can
-raise both, when a ``west_frame`` ends a stored frame early and the new frame finds its half busy.
+Framing errors and overruns are counted separately in DROPS, one count per discarded frame. If one sample
+raised both, both would be counted. That cannot happen, because the half of a frame in progress cannot
+become busy before the frame completes.
 
 Halves and overrun
 ------------------
@@ -187,9 +219,8 @@ serves all four lanes. For a read at L0, bank b reads lag L_b = L0 + ((b - L0) m
 {hf, s, L_b[5:4]} and selects slot L_b[3:2]. Lane j takes the data of bank (L0 + j) mod 4.
 
 A dump writes the words of one segment in consecutive cycles, word w of every bank in cycle w, at address
-{half, s, w}. It writes only the words that hold a lag, ceil(``LAGS`` / 16) of them, which is four cycles
-for ``LAGS`` from 52 to 64 and three at 48. Slots of lags that do not exist are written as 0 and never
-read.
+{half, s, w}. It writes only the words that hold a lag, (``LAGS`` + 15) / 16 of them, which is three cycles
+at 48 and four from 52 to 64. Slots of lags that do not exist are written as 0 and never read.
 
 Twiddle. The phase is truncated to p = phase[15:6] (10 bits), with octant o = p[9:7], index k = p[6:0] and
 kk = 127 - k in odd octants, k in even ones. The eighth-wave table follows the reference chapter on the
@@ -387,38 +418,53 @@ floor((8,359,680 + 128) / 256) = 32,655.
 Schedule
 ========
 
-A pass issues one bank read per cycle, 16 × GROUPS × 32 = 6,144 reads. It issues nothing in a cycle in
-which a dump writes, because the banks are single-port and the dump has priority. Each segment of the frame
-being stored costs one such cycle per dump word, four at ``LAGS`` = 64. The pass also waits before the
-first read (s = 0) of a group until a queue entry is free for it, counting the groups already in flight.
+A pass issues one bank read per cycle, 16 × GROUPS × 32 = 4,096 reads. It issues nothing in a cycle in
+which a dump writes, because the banks are single-port and the dump has priority. Every segment of the
+frame being stored therefore holds the pass for one cycle per dump word, three cycles at ``LAGS`` = 48.
 Once a group has started, only dumps stall it.
 
-The queue holds 256 entries of one group each, 1,024 results, which is more than one frame. A write into
-the queue has priority over a drain read in the same cycle, and the read waits one cycle. While
-``north_ready`` is high the drain moves one result per cycle and the pass writes four results every 32
-reads, so the queue never stalls the pass.
+Queue credit
+------------
+
+The queue holds 256 entries of one group (four results) each, 1,024 results or two frames. The pass counts
+the free entries. An entry is reserved when the first read (s = 0) of its group issues, and that read waits
+until an entry is free. The entry is released when the drain reads it out of the macros.
+
+The drain keeps at most two entries outside the macros, in its two word registers. It reads the next entry
+once the older of the two has moved its last result into the skid register, so no more than seven earlier
+results are waiting at that point (four in a word register, two in the skid register and one in the north
+output register). With ``north_ready`` held low the drain holds eight results, two entries, outside the
+macros. A group write into the queue has priority over a drain read in the same cycle, and the read waits
+one cycle.
+
+While ``north_ready`` is high the drain moves one result per cycle and the pass writes four results every
+32 reads, so the queue never stalls the pass.
 
 Pass length
 -----------
 
 Take back-to-back frames with ``north_ready`` high. Frame N is stored in half h and its strobe has edge
-W0, so its last sample has edge W0 + 8,191. ``frame_done`` follows after D cycles for the lag-array
-pipeline and the last dump (about 15 cycles in the planned pipeline, and we require D ≤ 64). The pass then
-starts at once, because the pass of frame N - 1 ended long before.
+W0, so its last sample has edge W0 + 8,191. The segment closes through the lag array and the dump
+register, and ``frame_done`` is raised with the last of the three dump writes, 10 cycles after the last
+sample. The pass starts two cycles later, at W0 + 8,203, without waiting, because the pass of frame N - 1
+ended long before.
 
-- The reads take 6,144 cycles.
-- Frame N + 1 dumps once every 256 cycles, so a pass of about 6,240 cycles meets at most 25 dumps, which
-  cost at most 100 cycles.
+- The reads take 4,096 cycles.
+- Frame N + 1 dumps once every 256 cycles, so a pass of about 4,150 cycles meets at most 17 dumps, which
+  cost at most 51 cycles. With strobes exactly 8,192 cycles apart it meets the dumps of segments 0 to 15,
+  48 cycles.
 - The queue does not stall the pass.
 
-The pass issues its last read at most 6,244 cycles after it starts, at W0 + 8,191 + D + 6,244. The next
-frame that can be stored in half h is frame N + 2, and its strobe comes at W0 + 16,384 at the earliest. The
-overrun check at that strobe finds ``half_busy[h]`` already clear, with a margin of
-16,384 - 8,191 - D - 6,244 = 1,949 - D cycles, or at least 1,885 cycles. Frame N + 2 does not write half h
-until its first dump, another 256 cycles later. The last results of frame N leave north a few tens of
-cycles after the last read, well within the next frame period, so the sustained rate is one frame of
-results per 8,192 cycles. The workload run measures this as ``frame_cycles``, the mean number of cycles per
-frame of delivered results, which must not exceed 8,192.
+The pass issues its last read at most 4,147 cycles after it starts, at W0 + 12,350. ``half_busy[h]`` and
+PASS_BUSY fall when that read reaches the bank port, three cycles later. The next frame that can be stored
+in half h is frame N + 2, and its strobe comes at W0 + 16,384 at the earliest. The overrun check at that
+strobe finds ``half_busy[h]`` already clear, with a margin of 16,384 - 12,353 = 4,031 cycles. Frame N + 2
+does not write half h until its first dump, another 256 cycles later.
+
+The last group of frame N is written into the queue 14 cycles after its last read, and its four results
+leave north about 20 cycles after that read. The sustained rate is therefore one frame of results per
+8,192 cycles. The workload run measures this as ``frame_cycles``, the mean number of cycles per frame of
+delivered results, which must not exceed 8,192.
 
 With ``north_ready`` held low the queue fills, the pass stops on queue credit, and the next frame whose half
 is still busy is discarded by overrun. Results of stored frames are never lost, reordered or repeated.
@@ -573,10 +619,10 @@ chain. No chain ends on the first stage of a reset synchroniser.
 Floorplan
 =========
 
-The core is a rectangle twice as tall as wide, sized so that standard cells and macros fill 56% of it at
-the floorplan. The sizes below are the starting estimate. The cell area is replaced by the figure of the
-first synthesis, the other rows follow from it by the same arithmetic, and the outline is fixed at RTL
-freeze.
+The core is a rectangle twice as tall as wide, sized so that the standard cells, scan flops included, and
+the macros fill 56% of it at the floorplan. The cell area below is that of the first synthesis at
+``LAGS`` = 48 (run ``synth-lags48``), and the plan's estimate is kept for comparison. The outline is fixed
+at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -584,9 +630,18 @@ freeze.
    * - Name
      - Value
      - Derivation
-   * - ``cell_area_um2``
+   * - ``cell_area_um2`` (plan)
      - 6,600
-     - about 50,000 cells with scan, 0.132 µm² each
+     - estimate, about 50,000 cells with scan, 0.132 µm² each
+   * - ``logic_area_um2``
+     - 9,308
+     - standard cells of ``synth-lags48`` before scan
+   * - ``scan_area_um2``
+     - 779
+     - 10,685 flops swapped from DFFHQNx1 (0.2916 µm²) to SDFHx1 (0.3645 µm²)
+   * - ``cell_area_um2``
+     - 10,087
+     - 9,308 + 779
    * - ``macro_area_um2``
      - 7,022
      - 4 × 16.72 × 84.0 + 2 × 16.72 × 42.0
@@ -594,23 +649,14 @@ freeze.
      - 0.56
      - the specification's starting utilization
    * - ``core_area_um2``
-     - 24,300
-     - (6,600 + 7,022) / 0.56 = 24,325
+     - 30,552
+     - (10,087 + 7,022) / 0.56
    * - ``core_width_um``
-     - 110
-     - (24,325 / 2)\ :sup:`1/2` = 110.3
+     - 123.6
+     - (30,552 / 2)\ :sup:`1/2`
    * - ``core_height_um``
-     - 220
+     - 247.2
      - 2 × ``core_width_um``
-   * - ``south_band_um``
-     - 76
-     - lag array density, below
-   * - ``bank_band_um``
-     - 84
-     - height of a bank macro
-   * - ``north_band_um``
-     - 60
-     - ``core_height_um`` - 76 - 84
    * - ``die_margin_um``
      - 1.08
      - four rows between the core and the die edge, for the pins
@@ -619,19 +665,26 @@ freeze.
      - rows cut back around each macro
    * - ``pin_strip_um``
      - 5
-     - strip along each macro's pin edge, placed to at most 50% density
+     - strip along each macro's pin edge, filled to at most 50% in global placement
 
-The rounded core of 110 × 220 µm is 24,200 µm², which puts the starting utilization at 56.3%. The flow
-snaps the core to the row and track grid and adds ``die_margin_um`` on every side for the die. The strip
-along each macro's pin edge is kept half empty because the macro inputs need hold buffers after the clock
-tree, close to their pins.
+The flow snaps the core to whole rows (0.27 µm) and sites (0.054 µm) and adds ``die_margin_um`` on every
+side for the die. Snapped, the core above is 123.606 × 247.320 µm. Run ``place-lags48`` measured 56.44%
+at the floorplan on that core (tools/check_floorplan.tcl, which counts the scan flops in and the tap cells
+out), with 10,230 µm² of standard cells. We size the committed core from that measurement:
+(10,230 + 7,022) / 0.56 = 30,807 µm², which at 2:1 and snapped is 124.092 × 248.400 µm (2,298 sites by
+920 rows, 30,824 µm²) in a die of 126.252 × 250.560 µm (``CORE_AREA`` and ``DIE_AREA`` in
+flow/tower_rwc/config.mk). The starting utilization is then 56.0% with the measured cell area and 55.5%
+with ``cell_area_um2``.
+
+The strip along each macro's pin edge is kept half empty during global placement because the macro inputs
+need hold buffers after the clock tree, close to their pins. It is released before detailed placement.
 
 Bands
 -----
 
 Data moves from south to north. Samples go into the lag array, dumps go up into the bank channels, reads
 go up into the lanes, and results go into the queue and out north. The core is cut into three bands in
-that order.
+that order. Heights are measured from the bottom of the core.
 
 .. list-table::
    :header-rows: 1
@@ -640,27 +693,24 @@ that order.
      - y (µm)
      - Contents
    * - south
-     - 0 to 76
-     - west and east port registers next to their pins, lag array in four columns of 16 lags (column b under
-       bank b), dump registers beside their accumulators, code line along the columns, AXI register file and
-       reset synchronisers at the centre of the south edge
+     - 0 to 92.07
+     - west and east port registers next to their pins, lag array in four columns of ``LAGS`` / 4 lags
+       (column b under bank b), dump registers beside their accumulators, code line along the columns, AXI
+       register file and reset synchronisers at the centre of the south edge
    * - banks
-     - 76 to 160
+     - 92.07 to 176.07
      - ``bank0`` to ``bank3`` and the two channels between them, which hold the bank port registers, the read
        registers and the slot select
    * - north
-     - 160 to 220
+     - 176.07 to 248.40
      - crossbar, twiddle table, lanes and pass sequencer in the centre, ``queue0`` and ``queue1`` in the
        corners, north port registers at the centre of the north edge
 
-The bank band is as tall as a bank macro. The other 136 µm are split by cell area. The south band holds the
-lag array (20,000 cells), the code line, dump and store control (8,000) and the register file with the
-reset synchronisers (about 800), about 28,800 cells or 3,800 µm². The north band holds about 19,200 cells,
-2,530 µm², beside 1,404 µm² of queue macros. The channels take the remaining 2,000 cells or so, in
-3,622 µm², and leave most of their area for the wiring between the bands. Equal density in the two outer
-bands would give 74 µm and 62 µm. We give the south band 2 µm more because the sample and code fan-out to
-the accumulators makes it the harder one to route. That leaves the south band at 3,800 / 8,360 = 45% and
-the north band at 2,530 / (6,600 - 1,404) = 49%.
+The bank band is as tall as a bank macro. The south band takes 56% of the other 164.40 µm, rounded to
+whole rows (0.56 × 164.40 = 92.06 µm, 341 rows or 92.07 µm), and the north band the remaining 72.33 µm.
+The split is meant to leave the two bands and the channels at about the same density. The area left for
+standard cells is 11,425 µm² in the south band, 4,806 µm² in the channels and 7,571 µm² in the north band
+beside the queues.
 
 Macros
 ------
@@ -679,39 +729,40 @@ M4, and each macro is oriented so that its pins face the channel or the centre t
    * - ``bank0``
      - ``fakeram_256x128``
      - MY
-     - (0, 76)
+     - (0, 92.07)
      - channel A (east)
    * - ``bank1``
      - ``fakeram_256x128``
      - R0
-     - (38.28, 76)
+     - (45.33, 92.07)
      - channel A (west)
    * - ``bank2``
      - ``fakeram_256x128``
      - MY
-     - (55.00, 76)
+     - (62.05, 92.07)
      - channel B (east)
    * - ``bank3``
      - ``fakeram_256x128``
      - R0
-     - (93.28, 76)
+     - (107.37, 92.07)
      - channel B (west)
    * - ``queue0``
      - ``fakeram_256x64``
      - MY
-     - (0, 178)
+     - (0, 206.40)
      - centre (east)
    * - ``queue1``
      - ``fakeram_256x64``
      - R0
-     - (93.28, 178)
+     - (107.37, 206.40)
      - centre (west)
 
 ``bank0`` and ``bank3`` are flush with the west and east edges, and ``bank1`` and ``bank2`` stand back to
-back at the centre line. The four banks take 4 × 16.72 = 66.88 µm of the 110 µm width, which leaves two
-channels of (110 - 66.88) / 2 = 21.56 µm, channel A from x = 16.72 to 38.28 and channel B from 71.72 to
-93.28. Each channel serves the pair of banks whose pins face it. The queues sit flush with the north edge
-in the corners, 42 µm tall, which leaves 18 µm of the north band below them for logic.
+back at the centre line. The four banks take 4 × 16.72 = 66.88 µm of the 124.09 µm width, which leaves two
+channels of (124.09 - 66.88) / 2 = 28.61 µm, channel A from x = 16.72 to 45.33 and channel B from 78.77 to
+107.37. Each channel serves the pair of banks whose pins face it. The queues sit flush with the north edge
+in the corners, 42 µm tall, which leaves 30.33 µm of the north band below them for logic. The flow lines
+the macro pins up with their routing tracks, which can move a macro by part of a track from these corners.
 
 Pins
 ----
@@ -726,7 +777,8 @@ Pins
    * - west
      - M4 and M6
      - 25
-     - sample stream in, centred on the mid-height of the south band (``stream_pin_y_um`` = 38)
+     - sample stream in, alternating M4 and M6, centred halfway between the south die edge and the banks
+       (about 47 µm above the die edge)
    * - east
      - M4 and M6
      - 25
@@ -738,12 +790,13 @@ Pins
    * - south
      - M5
      - 120
-     - ``clk`` and ``aclk`` at the centre, resets beside them, the AXI channels on either side, scan at the
-       outer ends
+     - ``clk``, ``rst_n``, ``aclk`` and ``aresetn`` at the centre at twice the pin pitch, the AXI write
+       channels to the west of them and the read channels to the east, scan at the outer ends
 
-The west and east pins mirror each other, so ``east_*`` of one instance meets ``west_*`` of its east
-neighbour pin to pin. M4 and M6 run horizontally and M5 vertically in ASAP7, so every pin leaves on a layer
-in the direction of its edge. Signal routing uses M1 to M7. M8 and M9 belong to the SoC grid.
+The pin pitch is 0.384 µm. The west and east pins mirror each other, so ``east_*`` of one instance meets
+``west_*`` of its east neighbour pin to pin. M4 and M6 run horizontally and M5 vertically in ASAP7, so every
+pin leaves on a layer in the direction of its edge. Signals are routed on M2 to M7, because M1 holds the
+cell pins and rails. M8 and M9 belong to the SoC grid.
 
 
 Clocking
@@ -753,9 +806,10 @@ Clocking
 rising edges aligned, so every path between the domains is a synchronous single-cycle path with no
 synchroniser on data, and a command from aclk to clk is sent as a toggle.
 
-The clk tree carries the lag array (about two thirds of the flops), the bank channels and the north band.
-The SRAM clock pins hang on the register tree, with no separate macro tree. The targets at SS, measured as
-nominal arrivals on the routed database, are:
+The clk tree carries 10,205 scan flops (run ``synth-lags48``), more than half of them (5,559) in the lag
+array, code line and dump, and most of the rest in the bank channels and the north band. The SRAM clock
+pins hang on the register tree, with no separate macro tree. The targets at SS, measured as nominal
+arrivals on the routed database, are:
 
 .. list-table::
    :header-rows: 1
@@ -773,13 +827,13 @@ nominal arrivals on the routed database, are:
    * - aclk insertion
      - balanced to the clk insertion
 
-The west and east port registers sit 110 µm apart with the clock pin between them. A tree that splits near
-the root would leave about 250 ps of their insertion unshared, and 5% OCV on that alone costs about 25 ps.
-They therefore hang on one dedicated branch that builds its delay before it splits into two short mirrored
-arms, so only the arms are unshared. Keeping the west registers no later than the east ones means that the
+The west and east port registers sit about 124 µm apart with the clock pin between them. A tree that
+splits near the root would leave about 250 ps of their insertion unshared, and 5% OCV on that alone costs
+about 25 ps. They therefore hang on one dedicated branch that builds its delay before it splits into two
+short mirrored arms, so only the arms are unshared. Keeping the west registers no later than the east ones means that the
 hold of the abutted path does not depend on skew inside the block.
 
-The north port registers sit about 220 µm from the clock pin. They are clocked no later than the mean
+The north port registers sit about 250 µm from the clock pin. They are clocked no later than the mean
 arrival because port budgets count from it, and a late launch would come out of the north output budget.
 The aclk tree is balanced to the clk insertion because the two domains exchange single-cycle paths in both
 directions.
@@ -804,7 +858,7 @@ tree between neighbours. The minimum external delay is 0 on both, so each block 
 neighbour. The flat timing of the two-instance pair at SS and FF checks the boundary.
 
 North. The specification gives 550 ps of external delay, which leaves 450 ps inside the block.
-``north_ready`` is the one input without a port register. It drives the enable of the north output register
+``north_ready`` has no port register. It drives the enable of the north output register
 and the skid register directly, and its 450 ps covers that enable tree.
 
 AXI4-Lite. The specification gives 900 ps of external delay on the 2,000 ps aclk period, which leaves
@@ -817,7 +871,11 @@ The reset inputs are asynchronous. Their paths to the reset synchronisers are bo
 1,000 ps and have no hold check, because the synchronisers release them. The budget of every port is
 listed in the TOWER-RWC interface document, section Ports.
 
-The scan ports carry 500 ps of external delay, which matters only in ``shift`` at 100 MHz.
+The scan ports carry 500 ps of external delay, which matters only in ``shift`` at 100 MHz. The
+implementation flow uses its own constraints (constraints/flow.sdc). They source the block constraints at
+the functional clocks and add a false path from ``scan_en`` and ``scan_mode``, because sign-off holds both
+pins constant in each mode and repair would otherwise time ``scan_en`` at 1 GHz to more than 10,000 scan
+enable pins.
 
 
 Power grid
