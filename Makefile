@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan gplace place cts route final test early check-floorplan FORCE
+.PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE
 all: final
 
 # STAGE INPUTS
@@ -100,3 +100,12 @@ early: $(STAMPS)/gplace.done
 
 check-floorplan: $(STAMPS)/gplace.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Own checks of the targets that sign-off does not measure, each followed by its bad input.
+own-checks: $(STAMPS)/synth.done
+	tools/reset_xcheck.sh
+	tests/cases/reset_xcheck/run.sh
+	tools/slvt_share.py $(RESULTS)/1_2_yosys.v
+	tests/cases/slvt_share/run.sh
+	tools/pass_through.py $(RESULTS)/1_2_yosys.v
+	tests/cases/pass_through/run.sh

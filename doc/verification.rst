@@ -270,3 +270,83 @@ Not covered
   four-state reset simulations.
 - AXI traffic is directed. No long random sequence of overlapping accesses is run. Writes are never
   queued, so a write held in the holders behind a raised ``axi_bvalid`` is not exercised.
+
+
+Own checks
+==========
+
+Three scripts cover targets that the sign-off command does not measure. Each is run from the project root,
+prints one PASS or FAIL line and exits with 1 on a fail. A missing tool, file or LEF folder, a netlist line
+that is not a declaration, an assign or an instance of a kit cell, and a simulation without a verdict are
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Proves
+   * - four-state reset
+     - ``tools/reset_xcheck.sh``
+     - no control output of the block is unknown after both resets, and the first AXI read returns known
+       data
+   * - SLVT share
+     - ``tools/slvt_share.py NETLIST``
+     - SLVT cells are at most 35% of the standard cells
+   * - pass-through
+     - ``tools/pass_through.py NETLIST``
+     - every one of the 25 west inputs reaches its east output through exactly two registers, true and
+       with no logic but buffers and inverters
+
+The four-state reset simulation runs the RTL in Icarus with the SRAM models of ``sim/`` and a model of
+``ICGx1_ASAP7_75t_R`` (a low-phase latch and an AND, ``tests/reset/icg_model.sv``). Every input is driven
+to a known value. Both resets are held for eight clk cycles with both clocks running and released
+together, and from the release on, for 415 clk cycles, ``east_valid``, ``north_valid``, the four AXI ready
+and valid outputs, ``axi_bresp`` and ``axi_rresp`` must be 0 or 1 at every falling clk edge. INFO is read
+once and must return ``LAGS`` and ``BINS`` with OKAY. The ready inputs stay low, except ``axi_rready``
+during that read, because a handshake would clear a valid register that lacks its reset. Icarus takes an
+unknown ``if`` condition as false, so the simulation finds registers that keep an unknown value, not every
+unknown that a gate-level simulation would show.
+
+The SLVT share counts standard cells by their suffix (``_R``, ``_L``, ``_SL``, ``_SRAM``). The cell names
+and pins come from the kit's LEF files in ``$FLOW_HOME/platforms/asap7/lef``. The six macros and the tap and
+filler cells are listed but not counted.
+
+The pass-through check traces each east output back to its west input through flops (rising-edge
+``DFF*`` and ``SDF*``, by their D pin), buffers (``BUF*``, ``HB*``) and inverters (``INV*``, ``CKINV*``),
+and counts the flops. Each flop on the path must be clocked from ``clk`` through buffers and inverters
+alone, and the inversions, each ``QN`` output included, must be even. ``east_valid`` is held at 0 during
+the clk reset, so its path may pass AND and OR type gates whose other inputs depend on ``rst_n`` and
+``scan_mode`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - four-state reset
+     - RTL, ``LAGS`` = 48
+     - pass, no unknown in 415 cycles, INFO reads 0x00002030 with OKAY
+   * - SLVT share
+     - ``make synth`` at commit 85c1acd
+     - pass, 13,464 of 74,952 cells (18.0%), RVT 66.0%, LVT 16.0%, no SRAM cells
+   * - SLVT share
+     - netlist written from the detailed placement of ``place-lags48``
+     - pass, 8,115 of 69,050 cells (11.8%), 3,592 tap cells not counted
+   * - pass-through
+     - ``make synth`` at commit 85c1acd
+     - pass, 25 of 25 signals through two registers, four inversions each, two reset gates on ``east_valid``
+   * - pass-through
+     - netlist written from the detailed placement of ``place-lags48``
+     - pass, as above, through the swapped scan flops
+
+Each check was seen to fail on the bad input in its folder under ``tests/cases/``, and ``run.sh`` there
+repeats it. The reset case removes the reset of ``skid_count`` in a copy of ``rwc_result_queue.sv`` under
+``build/``, and ``north_valid`` is then unknown from the third cycle after the release. The SLVT case is a
+ten-cell netlist with 40% SLVT, and a second one holds a cell that is not in the kit. The pass-through case
+is a small netlist in which ``west_q[5]`` passes a third register.
+
+Icarus builds the RTL as it is, but warns that an ``always_comb`` reading a constant part select becomes
+sensitive to the whole vector (``rwc_lane.sv`` and ``rwc_pass_seq.sv``). That changes no value, so the script
+accepts this one message and fails on any other output of the compiler.

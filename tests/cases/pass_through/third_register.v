@@ -1,0 +1,104 @@
+module tower_rwc (clk, rst_n, west_valid, west_i, west_q, west_chip, west_seg, west_frame,
+    east_valid, east_i, east_q, east_chip, east_seg, east_frame);
+  input clk;
+  input rst_n;
+  input west_valid;
+  input [9:0] west_i;
+  input [9:0] west_q;
+  input [1:0] west_chip;
+  input west_seg;
+  input west_frame;
+  output east_valid;
+  output [9:0] east_i;
+  output [9:0] east_q;
+  output [1:0] east_chip;
+  output east_seg;
+  output east_frame;
+  wire one;
+  wire clk_east;
+  wire first_n;
+  wire first;
+  wire second_n;
+  wire clk_rst_n;
+  wire west_valid_gated;
+  wire w_valid_n;
+  wire w_valid;
+  wire east_valid_gated;
+  wire east_valid_n;
+  wire [9:0] w_i_n;
+  wire [9:0] w_q_n;
+  wire [1:0] w_chip_n;
+  wire w_seg_n;
+  wire w_frame_n;
+  wire late_q5_n;
+  wire late_q5;
+
+  TIEHIx1_ASAP7_75t_R tie_one (.H(one));
+  BUFx4_ASAP7_75t_R clk_east_buffer (.A(clk), .Y(clk_east));
+  DFFASRHQNx1_ASAP7_75t_R reset_first (.CLK(clk), .D(one), .QN(first_n), .RESETN(rst_n), .SETN(one));
+  INVx1_ASAP7_75t_R reset_first_inverter (.A(first_n), .Y(first));
+  DFFASRHQNx1_ASAP7_75t_R reset_second (.CLK(clk), .D(first), .QN(second_n), .RESETN(rst_n), .SETN(one));
+  INVx1_ASAP7_75t_R reset_second_inverter (.A(second_n), .Y(clk_rst_n));
+
+  AND2x2_ASAP7_75t_R west_valid_gate (.A(west_valid), .B(clk_rst_n), .Y(west_valid_gated));
+  DFFHQNx1_ASAP7_75t_R w_valid_flop (.CLK(clk), .D(west_valid_gated), .QN(w_valid_n));
+  INVx1_ASAP7_75t_R w_valid_inverter (.A(w_valid_n), .Y(w_valid));
+  AND2x2_ASAP7_75t_R east_valid_gate (.A(w_valid), .B(clk_rst_n), .Y(east_valid_gated));
+  DFFHQNx1_ASAP7_75t_R east_valid_flop (.CLK(clk_east), .D(east_valid_gated), .QN(east_valid_n));
+  INVx1_ASAP7_75t_R east_valid_inverter (.A(east_valid_n), .Y(east_valid));
+
+  DFFHQNx1_ASAP7_75t_R w_i_0_flop (.CLK(clk), .D(west_i[0]), .QN(w_i_n[0]));
+  DFFHQNx1_ASAP7_75t_R east_i_0_flop (.CLK(clk_east), .D(w_i_n[0]), .QN(east_i[0]));
+  DFFHQNx1_ASAP7_75t_R w_i_1_flop (.CLK(clk), .D(west_i[1]), .QN(w_i_n[1]));
+  DFFHQNx1_ASAP7_75t_R east_i_1_flop (.CLK(clk_east), .D(w_i_n[1]), .QN(east_i[1]));
+  DFFHQNx1_ASAP7_75t_R w_i_2_flop (.CLK(clk), .D(west_i[2]), .QN(w_i_n[2]));
+  DFFHQNx1_ASAP7_75t_R east_i_2_flop (.CLK(clk_east), .D(w_i_n[2]), .QN(east_i[2]));
+  DFFHQNx1_ASAP7_75t_R w_i_3_flop (.CLK(clk), .D(west_i[3]), .QN(w_i_n[3]));
+  DFFHQNx1_ASAP7_75t_R east_i_3_flop (.CLK(clk_east), .D(w_i_n[3]), .QN(east_i[3]));
+  DFFHQNx1_ASAP7_75t_R w_i_4_flop (.CLK(clk), .D(west_i[4]), .QN(w_i_n[4]));
+  DFFHQNx1_ASAP7_75t_R east_i_4_flop (.CLK(clk_east), .D(w_i_n[4]), .QN(east_i[4]));
+  DFFHQNx1_ASAP7_75t_R w_i_5_flop (.CLK(clk), .D(west_i[5]), .QN(w_i_n[5]));
+  DFFHQNx1_ASAP7_75t_R east_i_5_flop (.CLK(clk_east), .D(w_i_n[5]), .QN(east_i[5]));
+  DFFHQNx1_ASAP7_75t_R w_i_6_flop (.CLK(clk), .D(west_i[6]), .QN(w_i_n[6]));
+  DFFHQNx1_ASAP7_75t_R east_i_6_flop (.CLK(clk_east), .D(w_i_n[6]), .QN(east_i[6]));
+  DFFHQNx1_ASAP7_75t_R w_i_7_flop (.CLK(clk), .D(west_i[7]), .QN(w_i_n[7]));
+  DFFHQNx1_ASAP7_75t_R east_i_7_flop (.CLK(clk_east), .D(w_i_n[7]), .QN(east_i[7]));
+  DFFHQNx1_ASAP7_75t_R w_i_8_flop (.CLK(clk), .D(west_i[8]), .QN(w_i_n[8]));
+  DFFHQNx1_ASAP7_75t_R east_i_8_flop (.CLK(clk_east), .D(w_i_n[8]), .QN(east_i[8]));
+  DFFHQNx1_ASAP7_75t_R w_i_9_flop (.CLK(clk), .D(west_i[9]), .QN(w_i_n[9]));
+  DFFHQNx1_ASAP7_75t_R east_i_9_flop (.CLK(clk_east), .D(w_i_n[9]), .QN(east_i[9]));
+
+  DFFHQNx1_ASAP7_75t_R w_q_0_flop (.CLK(clk), .D(west_q[0]), .QN(w_q_n[0]));
+  DFFHQNx1_ASAP7_75t_R east_q_0_flop (.CLK(clk_east), .D(w_q_n[0]), .QN(east_q[0]));
+  DFFHQNx1_ASAP7_75t_R w_q_1_flop (.CLK(clk), .D(west_q[1]), .QN(w_q_n[1]));
+  DFFHQNx1_ASAP7_75t_R east_q_1_flop (.CLK(clk_east), .D(w_q_n[1]), .QN(east_q[1]));
+  DFFHQNx1_ASAP7_75t_R w_q_2_flop (.CLK(clk), .D(west_q[2]), .QN(w_q_n[2]));
+  DFFHQNx1_ASAP7_75t_R east_q_2_flop (.CLK(clk_east), .D(w_q_n[2]), .QN(east_q[2]));
+  DFFHQNx1_ASAP7_75t_R w_q_3_flop (.CLK(clk), .D(west_q[3]), .QN(w_q_n[3]));
+  DFFHQNx1_ASAP7_75t_R east_q_3_flop (.CLK(clk_east), .D(w_q_n[3]), .QN(east_q[3]));
+  DFFHQNx1_ASAP7_75t_R w_q_4_flop (.CLK(clk), .D(west_q[4]), .QN(w_q_n[4]));
+  DFFHQNx1_ASAP7_75t_R east_q_4_flop (.CLK(clk_east), .D(w_q_n[4]), .QN(east_q[4]));
+  DFFHQNx1_ASAP7_75t_R w_q_5_flop (.CLK(clk), .D(west_q[5]), .QN(w_q_n[5]));
+  DFFHQNx1_ASAP7_75t_R late_q_5_flop (.CLK(clk), .D(w_q_n[5]), .QN(late_q5_n));
+  INVx1_ASAP7_75t_R late_q_5_inverter (.A(late_q5_n), .Y(late_q5));
+  DFFHQNx1_ASAP7_75t_R east_q_5_flop (.CLK(clk_east), .D(late_q5), .QN(east_q[5]));
+  DFFHQNx1_ASAP7_75t_R w_q_6_flop (.CLK(clk), .D(west_q[6]), .QN(w_q_n[6]));
+  DFFHQNx1_ASAP7_75t_R east_q_6_flop (.CLK(clk_east), .D(w_q_n[6]), .QN(east_q[6]));
+  DFFHQNx1_ASAP7_75t_R w_q_7_flop (.CLK(clk), .D(west_q[7]), .QN(w_q_n[7]));
+  DFFHQNx1_ASAP7_75t_R east_q_7_flop (.CLK(clk_east), .D(w_q_n[7]), .QN(east_q[7]));
+  DFFHQNx1_ASAP7_75t_R w_q_8_flop (.CLK(clk), .D(west_q[8]), .QN(w_q_n[8]));
+  DFFHQNx1_ASAP7_75t_R east_q_8_flop (.CLK(clk_east), .D(w_q_n[8]), .QN(east_q[8]));
+  DFFHQNx1_ASAP7_75t_R w_q_9_flop (.CLK(clk), .D(west_q[9]), .QN(w_q_n[9]));
+  DFFHQNx1_ASAP7_75t_R east_q_9_flop (.CLK(clk_east), .D(w_q_n[9]), .QN(east_q[9]));
+
+  DFFHQNx1_ASAP7_75t_R w_chip_0_flop (.CLK(clk), .D(west_chip[0]), .QN(w_chip_n[0]));
+  DFFHQNx1_ASAP7_75t_R east_chip_0_flop (.CLK(clk_east), .D(w_chip_n[0]), .QN(east_chip[0]));
+  DFFHQNx1_ASAP7_75t_R w_chip_1_flop (.CLK(clk), .D(west_chip[1]), .QN(w_chip_n[1]));
+  DFFHQNx1_ASAP7_75t_R east_chip_1_flop (.CLK(clk_east), .D(w_chip_n[1]), .QN(east_chip[1]));
+
+  DFFHQNx1_ASAP7_75t_R w_seg_flop (.CLK(clk), .D(west_seg), .QN(w_seg_n));
+  DFFHQNx1_ASAP7_75t_R east_seg_flop (.CLK(clk_east), .D(w_seg_n), .QN(east_seg));
+
+  DFFHQNx1_ASAP7_75t_R w_frame_flop (.CLK(clk), .D(west_frame), .QN(w_frame_n));
+  DFFHQNx1_ASAP7_75t_R east_frame_flop (.CLK(clk_east), .D(w_frame_n), .QN(east_frame));
+endmodule
