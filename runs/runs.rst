@@ -71,3 +71,13 @@ The clock tree row uses propagated clocks.
      - n/a
      - not measured
      - :doc:`04_cts_trial`
+   * - place-flow
+     - 05558d3 RTL, a5433c9 flow
+     - detailed placement, trial global route
+     - +10.5 (-21.1 with route parasitics)
+     - 0 (-78.6)
+     - -13.9
+     - 0
+     - n/a
+     - 17,133
+     - :doc:`05_place_flow`

@@ -8,9 +8,9 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Placed tower_rwc](runs/place_lags48.png)
+![Placed tower_rwc](runs/place_flow.png)
 
-The placed block (run `place-lags48`): bank macros in the middle band with their pins facing the two
+The placed block (run `place-flow`): bank macros in the middle band with their pins facing the two
 channels, queue macros in the north corners, the lag array and code line in the south band.
 
 ## Status
@@ -23,17 +23,18 @@ README.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at sign-off; >= -50 ps placed | +4.8 ps placed, ideal clocks, functional mode | `place-lags48` |
-| Hold at FF | >= 0 at sign-off | -14.1 ps placed, ideal clocks (SRAM data pins, repaired after the tree) | `place-lags48` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 at sign-off; >= -50 ps placed | +10.5 ps placed with ideal clocks, -21.1 ps with trial global-route parasitics | `place-flow` |
+| Hold at FF | >= 0 at sign-off | -13.9 ps placed, ideal clocks (SRAM data pins, left for repair after the tree) | `place-flow` |
 | Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `signoff --only bench` |
 | West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals, every cycle of every bench run | `signoff --only bench` |
-| Cells | about 50,000 planned; 100,000 in the limit file | 73,914 at `LAGS` = 48 (81,971 at 64) | `synth-lags48`, `synth-lags64` |
-| Starting utilization | 56% | 56.44% (cells with scan 10,230 um2, macros 7,022 um2) | `place-lags48` |
-| Outline | about 2:1 tall | core 123.6 x 247.3 um (2.001) | `place-lags48` |
-| SLVT share | <= 35% of cells | 16.9% of the synthesized netlist | `synth-lags48` |
+| Cells | about 50,000 planned; 100,000 in the limit file | 74,952 at `LAGS` = 48 (first synthesis: 81,971 at 64, then 73,914 at 48) | `place-flow`, `synth-lags64`, `synth-lags48` |
+| Starting utilization | 56% | 56.31% (cells with scan 10,334 um2, macros 7,022 um2) | `place-flow` |
+| Outline | about 2:1 tall | core 124.092 x 248.400 um (2.002), die 126.252 x 250.560 um | `place-flow` |
+| SLVT share | <= 35% of cells | 18.0% synthesized, 12.9% placed (`tools/slvt_share.py`) | `place-flow` |
 | Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Clock insertion, skew, port-register spread | 350 ps, 80 ps, 30 ps | open: no tree yet | |
+| Clock insertion, skew, port-register spread | 350 ps, 80 ps, 30 ps | open: a stock trial tree gave 354 to 465 ps and 111 ps | `cts-trial` |
+| Global-route overflow | none | 0 in a trial global route | `place-flow` |
 | Static IR drop in the block | 1.5% of the 2% | open: not routed | |
 | Liberty port paths against the routed macro | within 10 ps | open: no views yet | |
 | Abutted pair, setup and hold at SS and FF | met | open: pair not built | |
