@@ -16,8 +16,8 @@ channels, queue macros in the north corners, the lag array and code line in the 
 ## Status
 
 The RTL, model, testbench, constraints and the flow through detailed placement are in place. The block
-is **not signed off**: no clock tree, routing or GDS has been built yet, and the abutted pair
-`tower_rwc_pair` does not exist yet. Each figure below names its run, and runs/runs.rst gives the
+is **not signed off**: only a trial clock tree has been built, there is no routing, GDS or hand-off view
+yet, and the abutted pair `tower_rwc_pair` does not exist yet. Each figure below names its run, and runs/runs.rst gives the
 commit of each run. The sign-off rows (bench, coverage, mutants) are from the commit that added this
 README.
 
@@ -40,6 +40,15 @@ README.
 | Abutted pair, setup and hold at SS and FF | met | open: pair not built | |
 
 The run records are in [runs/](runs/runs.rst).
+
+Open, besides the sign-off itself:
+
+- Synthesis merges the per-lag copies of the lag columns' first-sample flag into one flop, which is the
+  worst register path once global-route parasitics are in (-21.1 ps).
+- The clock structure of the plan (aclk balanced to clk, the west and east port-register branch, north
+  port registers no later than the mean) is not built; the stock tree misses insertion and skew and needs
+  about 10,000 hold buffers.
+- The outline is fixed at RTL freeze, which has not been declared; the current core gives 56.31%.
 
 ## Layout of the repository
 
@@ -66,7 +75,7 @@ Icarus Verilog, Python 3 and GNU make. Nothing else is downloaded.
 
 The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml --only
 lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
-then `signoff run --early` on the placed database and `tools/check_floorplan.tcl`.
+then `signoff run --early` on the placed database, `tools/check_floorplan.tcl` and the own checks.
 
 | Command | Does |
 |---|---|
@@ -74,6 +83,7 @@ then `signoff run --early` on the placed database and `tools/check_floorplan.tcl
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, in `build/tower_rwc` |
 | `make early` | the flow through global placement and `signoff run --early` on it |
 | `make check-floorplan` | the floorplan and scan targets on the globally placed database |
+| `make own-checks` | four-state reset simulation, SLVT share and pass-through, each with its bad input |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
