@@ -75,7 +75,8 @@ Icarus Verilog, Python 3 and GNU make. Nothing else is downloaded.
 
 The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml --only
 lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
-then `signoff run --early` on the placed database, `tools/check_floorplan.tcl` and the own checks.
+then `signoff run --early` on the placed database, `tools/check_floorplan.tcl` and the own checks. On a
+clean clone of commit d2b03e4 with an empty HOME it passed in 21 minutes.
 
 | Command | Does |
 |---|---|
