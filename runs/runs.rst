@@ -81,3 +81,13 @@ The clock tree row uses propagated clocks.
      - n/a
      - 17,133
      - :doc:`05_place_flow`
+   * - clock-tree
+     - d2b03e4 with the clock step of the next commit, on the place-lags48 database
+     - clock tree (planned structure)
+     - +16.8
+     - 0
+     - +2.3
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`06_clock_tree`

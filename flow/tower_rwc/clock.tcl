@@ -32,7 +32,145 @@ proc nearest_register_net {x y source} {
   return $best
 }
 
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Port registers sit behind the buffers that repair put at their pins, the inverter on a QN
+# output, or one gate on an input (the reset term of west_valid).
+proc port_registers {net direction {depth 0}} {
+  set found {}
+  if {$depth > 8} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      if {[is_register $inst]} {
+        lappend found $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$output getNet] in [expr {$depth + 1}]]
+        }
+      }
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      if {[is_register $inst]} {
+        lappend found $inst
+      } elseif {[is_buffer $inst]} {
+        lappend found {*}[port_registers [[$inst findITerm A] getNet] out [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc add_buffer {name x y input_net output_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+
+# Puts a buffer at the root of aclk, which takes every load of the port's net.
+proc add_aclk_stage {} {
+  set block [ord::get_db_block]
+  set stage [incr ::aclk_stages]
+  set bterm [$block findBTerm aclk]
+  set root [$bterm getNet]
+  set net [odb::dbNet_create $block clknet_aclk_delay_$stage]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [$bterm getBBox]
+  add_buffer clkbuf_aclk_delay_$stage [$box xCenter] [expr {[$box yMax] + 2 * [$block getDbUnitsPerMicron]}] $root $net
+}
+
+# Puts a buffer at the head of the port trunk, next to the clk pin.
+proc add_trunk_stage {} {
+  set block [ord::get_db_block]
+  set head [[$block findInst clkbuf_port_trunk_$::trunk_stages] findITerm A]
+  set stage [incr ::trunk_stages]
+  set root [$head getNet]
+  set net [odb::dbNet_create $block clknet_port_trunk_$stage]
+  $net setSigType CLOCK
+  $head disconnect
+  $head connect $net
+  set box [[$block findBTerm clk] getBBox]
+  add_buffer clkbuf_port_trunk_$stage [$box xCenter] [expr {[$box yMax] + 2 * [$block getDbUnitsPerMicron]}] $root $net
+}
+
+# Adds stages until the pins reach the target on average. Every timing update costs the whole block,
+# so the stage delay is measured once and the missing stages go in together. The first stage can
+# speed a long input wire up, so the delay is taken from the second.
+proc grow_to {pins target add_stage} {
+  $add_stage
+  estimate_parasitics -placement
+  set first [mean_arrival $pins]
+  $add_stage
+  estimate_parasitics -placement
+  set arrival [mean_arrival $pins]
+  set step [expr {$arrival - $first}]
+  if {$step <= 0} {
+    utl::error FLW 7302 "A clock stage from $add_stage made the pins [format %.1f [expr {-$step}]] ps earlier."
+  }
+  set count 2
+  while {$arrival < $target - $step / 2} {
+    set missing [expr {max(1, int(($target - $arrival) / $step))}]
+    for {set k 0} {$k < $missing} {incr k} {
+      $add_stage
+      incr count
+    }
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+  }
+  puts "$add_stage: $count stages of [format %.1f $step] ps, pins at [format %.1f $arrival] ps for [format %.1f $target]"
+}
+
+proc clock_pin {name} {
+  return [get_pins $name/CLK]
+}
+
+proc register_arrival {name} {
+  return [get_property [clock_pin $name] arrival_max_rise]
+}
+
+# The smallest margin by which a west port register arrives ahead of its east partner.
+proc west_lead {port_registers} {
+  set lead inf
+  dict for {port names} $port_registers {
+    if {![string match west_* $port]} {
+      continue
+    }
+    set east [lindex [dict get $port_registers [regsub {^west_} $port east_]] 0]
+    foreach name $names {
+      set lead [expr {min($lead, [register_arrival $east] - [register_arrival $name])}]
+    }
+  }
+  return $lead
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 set block [ord::get_db_block]
+set ::clock_buffer BUFx12_ASAP7_75t_SL
 
 # The clock tree step sources this file twice, once before clock_tree_synthesis and once after.
 if {![info exists ::sram_clock_sources]} {
@@ -52,6 +190,40 @@ if {![info exists ::sram_clock_sources]} {
     dict set ::sram_clock_sources [$inst getName] [clock_source [$iterm getNet]]
     $iterm disconnect
   }
+
+  # The west and east port registers get a branch of their own after the tree.
+  set ::port_registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match west_* $name]} {
+      set direction in
+    } elseif {[string match east_* $name]} {
+      set direction out
+    } else {
+      continue
+    }
+    foreach inst [port_registers [$bterm getNet] $direction] {
+      dict lappend ::port_registers $name [$inst getName]
+      [$inst findITerm CLK] disconnect
+    }
+  }
+
+  # The clock gate wrapper instantiates the RVT ICGx1, 54 ps at SS on each gated branch. The
+  # builder delays the free branch to match, so the SLVT twin takes about 30 ps off the whole tree.
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\d+_ASAP7_75t)_[LR]$} $master -> base]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+    }
+  }
+
+  # TREE SETTINGS
+  # The step builds its clock_tree_synthesis call after this hook, and CTS_ARGS replaces the whole
+  # list. SLVT buffers took 34 ps off the register mean against LVT, and clusters of 30 gave one
+  # level less than the sizes the builder picks itself.
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -buf_list $::clock_buffer -root_buf $::clock_buffer \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60]
 } else {
   # AFTER THE TREE
   dict for {name source} $::sram_clock_sources {
@@ -66,6 +238,127 @@ if {![info exists ::sram_clock_sources]} {
     puts "Clock of $name hung on [$net getName]"
   }
   unset ::sram_clock_sources
+
+  # The targets are nominal arrivals, so the derates stay off until the constraints are read again.
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set clk_pins [all_registers -edge_triggered -clock_pins -clock clk]
+  set clk_mean [mean_arrival $clk_pins]
+  puts "clk mean register arrival [format %.1f $clk_mean] ps"
+
+  # NORTH PORT REGISTERS
+  # Port budgets count from the mean, so a north register that the tree clocks later, or less than
+  # 10 ps ahead, moves one level up its branch, about one stage earlier. The margin covers the
+  # buffers still to come and the legalisation after repair.
+  foreach bterm [$block getBTerms] {
+    if {![string match north_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach inst [port_registers [$bterm getNet] out] {
+      set iterm [$inst findITerm CLK]
+      if {[register_arrival [$inst getName]] <= $clk_mean - 10} {
+        continue
+      }
+      set leaf [[[$iterm getNet] getFirstOutput] getInst]
+      if {![is_buffer $leaf]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm A] getNet]
+    }
+  }
+
+  # WEST AND EAST PORT BRANCH
+  # One trunk carries the delay up to the port row and splits at the centre into two mirrored
+  # arms, so only the arms are unshared between the two sides.
+  foreach side {west east} {
+    set x_total 0
+    set y_total 0
+    set count 0
+    dict for {port names} $::port_registers {
+      if {[string match ${side}_* $port]} {
+        foreach name $names {
+          lassign [[$block findInst $name] getLocation] x y
+          incr x_total $x
+          incr y_total $y
+          incr count
+        }
+      }
+    }
+    dict set centroid $side [list [expr {$x_total / $count}] [expr {$y_total / $count}]]
+  }
+  lassign [dict get $centroid west] west_x west_y
+  lassign [dict get $centroid east] east_x east_y
+  set centre_x [expr {($west_x + $east_x) / 2}]
+  set arm_y [expr {($west_y + $east_y) / 2}]
+  set arm_length [expr {($east_x - $west_x) / 2}]
+
+  set split_net [odb::dbNet_create $block clknet_port_split]
+  $split_net setSigType CLOCK
+  # The placer left w_frame in the middle of the block, 65 um from the other west registers. A
+  # register that far from its arm hangs on the split net instead, so its wire does not slow the arm.
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach side {west east} sign {-1 1} {
+    set arm_net [odb::dbNet_create $block clknet_port_$side]
+    $arm_net setSigType CLOCK
+    set arm_x [expr {$centre_x + $sign * $arm_length}]
+    add_buffer clkbuf_port_$side $arm_x $arm_y $split_net $arm_net
+    dict for {port names} $::port_registers {
+      if {![string match ${side}_* $port]} {
+        continue
+      }
+      foreach name $names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        if {$side eq "west" && abs($x - $arm_x) + abs($y - $arm_y) > $reach} {
+          [$inst findITerm CLK] connect $split_net
+          puts "Clock of $name hung on [$split_net getName]"
+        } else {
+          [$inst findITerm CLK] connect $arm_net
+        }
+      }
+    }
+  }
+  set clk_root [[$block findBTerm clk] getNet]
+  add_buffer clkbuf_port_trunk_0 $centre_x $arm_y $clk_root $split_net
+
+  set port_pins {}
+  dict for {port names} $::port_registers {
+    foreach name $names {
+      lappend port_pins [clock_pin $name]
+    }
+  }
+
+  # The trunk gets its delay next to the clk pin, up to the register mean.
+  set ::trunk_stages 0
+  grow_to $port_pins $clk_mean add_trunk_stage
+
+  # A west register that still arrives after its east partner moves up to the split net too.
+  dict for {port names} $::port_registers {
+    if {![string match west_* $port]} {
+      continue
+    }
+    set east [lindex [dict get $::port_registers [regsub {^west_} $port east_]] 0]
+    foreach name $names {
+      if {[register_arrival $name] > [register_arrival $east]} {
+        set iterm [[$block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $split_net
+        puts "Clock of $name moved to [$split_net getName]"
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "West port registers lead their east partners by at least [format %.1f [west_lead $::port_registers]] ps"
+  unset ::port_registers
+
+  # ACLK BALANCE
+  # aclk has a twentieth of the sinks and a shorter tree. Stages at its root bring its registers
+  # up to the clk mean, which keeps hold on the single-cycle crossings to a few buffers.
+  set ::aclk_stages 0
+  grow_to [all_registers -edge_triggered -clock_pins -clock aclk] $clk_mean add_aclk_stage
 
   # Port budgets count from the mean clock arrival, which exists only now.
   set ::clock_tree_built 1

@@ -16,7 +16,7 @@ channels, queue macros in the north corners, the lag array and code line in the 
 ## Status
 
 The RTL, model, testbench, constraints and the flow through detailed placement are in place. The block
-is **not signed off**: only a trial clock tree has been built, there is no routing, GDS or hand-off view
+is **not signed off**: the clock tree has only been built on placement parasitics, there is no routing, GDS or hand-off view
 yet, and the abutted pair `tower_rwc_pair` does not exist yet. Each figure below names its run, and runs/runs.rst gives the
 commit of each run. The sign-off rows (bench, coverage, mutants) are from the commit that added this
 README.
@@ -33,7 +33,7 @@ README.
 | SLVT share | <= 35% of cells | 18.0% synthesized, 12.9% placed (`tools/slvt_share.py`) | `place-flow` |
 | Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Clock insertion, skew, port-register spread | 350 ps, 80 ps, 30 ps | open: a stock trial tree gave 354 to 465 ps and 111 ps | `cts-trial` |
+| Clock insertion, skew, port-register spread | 350 ps, 80 ps, 30 ps | open: 361.2 ps, 65.0 ps (met), 35.2 ps, placement parasitics; aclk balanced to clk (331 and 331 ps means) | `clock-tree` |
 | Global-route overflow | none | 0 in a trial global route | `place-flow` |
 | Static IR drop in the block | 1.5% of the 2% | open: not routed | |
 | Liberty port paths against the routed macro | within 10 ps | open: no views yet | |
@@ -45,9 +45,9 @@ Open, besides the sign-off itself:
 
 - Synthesis merges the per-lag copies of the lag columns' first-sample flag into one flop, which is the
   worst register path once global-route parasitics are in (-21.1 ps).
-- The clock structure of the plan (aclk balanced to clk, the west and east port-register branch, north
-  port registers no later than the mean) is not built; the stock tree misses insertion and skew and needs
-  about 10,000 hold buffers.
+- The clock step builds the plan's structure (aclk balanced to clk, a trunk and two arms for the west and
+  east port registers), but insertion (361.2 ps), the port-register spread (35.2 ps) and 17 north port
+  registers later than the mean still miss, on placement parasitics (`clock-tree`).
 - The outline is fixed at RTL freeze, which has not been declared; the current core gives 56.31%.
 
 ## Layout of the repository
@@ -60,7 +60,7 @@ Open, besides the sign-off itself:
 | `tb/`, `tests/` | self-checking testbench, generated vectors (`tests/cases/`), scan and floorplan test cases |
 | `constraints/` | SDC by clock and interface; `func.sdc` and `shift.sdc` hold each mode's case analysis, `flow.sdc` is what the flow reads |
 | `flow/tower_rwc/` | flow settings and the block's Tcl: floorplan, pins, power grid, scan, placement, clock, ECO |
-| `tools/` | twiddle table generator, floorplan and scan target checks, scan shift simulation |
+| `tools/` | twiddle table generator, floorplan, scan and clock target checks, scan shift simulation, own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, plan review, verification notes |
 | `runs/` | run table, run records, layout and map pictures |
