@@ -31,6 +31,15 @@ def xorshift(state):
     return state
 
 
+def xorshift_back(state):
+    for shift, left in ((5, True), (17, False), (13, True)):
+        value = state
+        for _ in range(32 // shift):
+            value = state ^ (((value << shift) & 0xFFFFFFFF) if left else (value >> shift))
+        state = value
+    return state
+
+
 def fnv(digest, word):
     return ((digest ^ word) * 0x01000193) & 0xFFFFFFFF
 
@@ -114,6 +123,28 @@ class Case:
 
     def outside(self, count, gap=0, iq=None, chip=None):
         return self.samples(count, strobes=(0, 0), gap=gap, iq=iq, chip=chip)
+
+    def delayed(self, name, ready_seed, cycles=2):
+        """The same stream `cycles` later, as the next instance east receives it. The
+        generator starts that many steps earlier, so every later cycle expands alike."""
+        rst_n, _ = self.pins(self.now)
+        for t in range(self.now):
+            if self.valid[t] and not all(rst_n[max(0, t - 4):t + 5]):
+                raise ValueError("%s: valid sample at %d next to a clk reset" % (self.name, t))
+        seed = self.seed
+        for _ in range(cycles):
+            seed = xorshift_back(seed)
+        other = Case(name, self.lags, seed, ready_seed)
+        other.idle(cycles)
+        for record in self.records:
+            if record["kind"]:
+                other.samples(record["count"], k0=record["k0"], strobes=record["strobes"], gap=record["gap"],
+                              iq=record["iq"], chip=record["chip"])
+            else:
+                other.idle(record["count"])
+        if other.valid[cycles:] != self.valid or other.data[cycles:] != self.data:
+            raise ValueError("%s: delayed stream differs" % name)
+        return other
 
     # RESETS AND NORTH READY
 
@@ -784,6 +815,80 @@ def run_reset_aclk(lags, rng):
     return case
 
 
+# PAIR RUNS
+# The pair's west instance gets the stream at the pair's west pins, and the east instance the
+# same stream two cycles later. Each gets its own settings, AXI traffic and north_ready.
+
+def run_pair_stream(lags, rng):
+    west = Case("pair_stream/rwc0", lags, 0x7A1C0DE5, 0x00C0FFEE)
+    west.figure = True
+    power_up(west)
+    west.idle_until(400)
+    west.outside(300, gap=3)
+    west.idle(40)
+    strobes = [west.frame()[0] for _ in range(3)]
+    west.idle(200)
+    east = west.delayed("pair_stream/rwc1", 0x0EA57123)
+    east.figure = True
+    power_up(east)
+    east.ready_at(0, 2)
+
+    # One commit at an edge between the two instances' strobes of frame 1. The west
+    # instance sees its strobe first and leaves the commit to frame 2, the east instance
+    # sees it later and takes it with frame 1, so the order of the instances shows.
+    commit = strobes[1] + 2 - strobes[1] % 2
+    for case, offsets, delay in ((west, (37, 490), 0), (east, (300, 5), 2)):
+        a = case.program(18, random_settings(rng, offsets[0]))
+        a = case.read(a, INFO)
+        a = case.read(a, OFFSET)
+        case.read(a, hyp(15))
+        case.program((strobes[0] + delay) // 2 + 200, random_settings(rng, offsets[1]), commit=False)
+        case.commit_at(commit)
+        case.read(commit // 2 + 100, CONTROL)
+        quiet = (pass_cycles(lags) + FRAME) // 4
+        for strobe in strobes:
+            case.read((strobe + delay) // 2 + 1000, STATUS)
+            case.read((strobe + delay) // 2 + quiet, STATUS)
+        case.read(case.now // 2 + 100, DROPS)
+        case.read(case.now // 2 + 104, OFFSET)
+    west.notes.append("frames at %s, commit at %d, offsets 37, 37, 490 west and 300, 5, 5 east" % (strobes, commit))
+    return west, east
+
+
+def run_pair_backpressure(lags, rng):
+    west = Case("pair_backpressure/rwc0", lags, 0x5CA1AB1E, 0x600D1DEA)
+    pass_length = pass_cycles(lags)
+    power_up(west)
+    west.ready_at(0, 2)
+    west.idle_until(400)
+    west.outside(100)
+
+    # The east instance holds its results from the first frame on. Its first two passes fill
+    # the queue, the third stops on credit with its half busy, and the fifth frame, which
+    # needs that half, is discarded by overrun there while the west instance stores it.
+    strobes = [west.frame()[0] for _ in range(4)]
+    strobes.append(west.frame(gap=1)[0])
+    west.idle(300)
+    release = west.now
+    west.idle_until(release + 2 * pass_length + 1200)
+    east = west.delayed("pair_backpressure/rwc1", 0x3EA5E1A5)
+    power_up(east)
+    east.ready_at(strobes[0], 0)
+    east.ready_at(release, 2)
+
+    for case, delay in ((west, 0), (east, 2)):
+        case.program(18, random_settings(rng))
+        case.program((strobes[1] + delay) // 2 + 300, random_settings(rng))
+        case.read((strobes[4] + delay) // 2 + 200, STATUS)
+        case.read(release // 2 - 100, DROPS)
+        case.read(case.now // 2 - 100, STATUS)
+        a = case.read(case.now // 2 - 96, DROPS)
+        a = case.write(a + 20, STATUS, 2)
+        case.read(a + 20, DROPS)
+    west.notes.append("frames at %s, east north_ready low from %d to %d" % (strobes, strobes[0], release))
+    return west, east
+
+
 # MAIN
 
 def main():
@@ -803,17 +908,20 @@ def main():
         ("axi", lambda rng: run_axi(args.lags, rng)),
         ("reset_clk", lambda rng: run_reset_clk(args.lags, rng)),
         ("reset_aclk", lambda rng: run_reset_aclk(args.lags, rng)),
+        ("pair_stream", lambda rng: run_pair_stream(args.lags, rng)),
+        ("pair_backpressure", lambda rng: run_pair_backpressure(args.lags, rng)),
     ]
     for number, (name, build) in enumerate(builders):
         if args.only and name not in args.only:
             continue
         rng = random.Random(1000 + number)
-        case = build(rng)
-        case.solve(tail=12000)
-        case.write_files(args.out)
-        print(case.summary())
-        for note in case.notes:
-            print("    " + note)
+        cases = build(rng)
+        for case in cases if isinstance(cases, tuple) else (cases,):
+            case.solve(tail=12000)
+            case.write_files(args.out)
+            print(case.summary())
+            for note in case.notes:
+                print("    " + note)
         if name == "saturation":
             tally = case.model.tally
             print("    saturated: stored %s, accumulators %s, results %s"
