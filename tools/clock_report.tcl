@@ -39,7 +39,17 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 source constraints/tower_rwc.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is read with its extracted parasitics, anything earlier with estimates.
+if {[info exists ::env(SPEF)]} {
+  if {![file exists $::env(SPEF)]} {
+    puts "FAIL no parasitics at $::env(SPEF)"
+    exit 2
+  }
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The targets are nominal arrivals, so the OCV derates come off before anything is read.
 unset_timing_derate
