@@ -161,6 +161,93 @@ proc west_lead {port_registers} {
   return $lead
 }
 
+# Register clock pins under a net, through clock buffers and gates.
+proc branch_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend pins [clock_pin [$inst getName]]
+    } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[branch_pins [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc max_arrival {pins} {
+  set latest -inf
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Gives clock sinks a branch of their own. Its buffer sits next to the tree buffer that is a given
+# number of stages above the sinks' leaf and takes that buffer's input, so the shared net gets only
+# a short stub. A group of sinks gets a second buffer at its centroid.
+proc own_branch {name sinks stages} {
+  set block [ord::get_db_block]
+  set net [[lindex $sinks 0] getNet]
+  set above ""
+  for {set k 0} {$k < $stages} {incr k} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set above [$driver getInst]
+    set net [[$above findITerm A] getNet]
+  }
+  if {$above eq ""} {
+    return ""
+  }
+  set x_total 0
+  set y_total 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_total $x
+    incr y_total $y
+  }
+  set branch_net [odb::dbNet_create $block clknet_$name]
+  $branch_net setSigType CLOCK
+  lassign [$above getLocation] x y
+  set head [add_buffer clkbuf_$name $x $y $net $branch_net]
+  if {[llength $sinks] > 1} {
+    set leaf_net [odb::dbNet_create $block clknet_${name}_leaf]
+    $leaf_net setSigType CLOCK
+    set count [llength $sinks]
+    add_buffer clkbuf_${name}_leaf [expr {$x_total / $count}] [expr {$y_total / $count}] $branch_net $leaf_net
+    set branch_net $leaf_net
+  }
+  foreach iterm $sinks {
+    $iterm connect $branch_net
+  }
+  return $head
+}
+
+# Moves the head of an own branch one stage up the tree.
+proc raise_branch {head} {
+  set net [[$head findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    return 0
+  }
+  set above [$driver getInst]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect [[$above findITerm A] getNet]
+  lassign [$above getLocation] x y
+  $head setLocation $x $y
+  return 1
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -248,27 +335,61 @@ if {![info exists ::sram_clock_sources]} {
   set clk_mean [mean_arrival $clk_pins]
   puts "clk mean register arrival [format %.1f $clk_mean] ps"
 
+  # LATE GATED BRANCHES AND SRAMS
+  # The builder balances each gated tree on its own, and the dump gate's 240 registers came out 30 to
+  # 58 ps after the clk mean (run route-flow). A gate whose registers, or an SRAM clock pin, arrive
+  # more than 10 ps after the clk mean on average get a branch of their own, raised until they do not.
+  set late_limit [expr {$clk_mean + 10}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+      set pins [branch_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match fakeram_* $master]} {
+      set iterm [$inst findITerm clk]
+      set pins [list [get_pins [$inst getName]/clk]]
+    } else {
+      continue
+    }
+    if {[llength $pins] == 0 || [mean_arrival $pins] <= $late_limit} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set head [own_branch $name [list $iterm] 2]
+    if {$head eq ""} {
+      continue
+    }
+    estimate_parasitics -placement
+    set raised 0
+    while {[mean_arrival $pins] > $late_limit && $raised < 3 && [raise_branch $head]} {
+      incr raised
+      estimate_parasitics -placement
+    }
+    puts "[$inst getName] on its own branch, its registers at [format %.1f [mean_arrival $pins]] ps"
+  }
+
   # NORTH PORT REGISTERS
-  # Port budgets count from the mean, so a north register that the tree clocks later, or less than
-  # 10 ps ahead, moves one level up its branch, about one stage earlier. The margin covers the
-  # buffers still to come and the legalisation after repair.
+  # Port budgets count from the mean, so the north registers get their own branch, raised until the
+  # latest of them arrives at least 5 ps ahead of the mean. The margin covers repair and legalisation.
+  set north_sinks {}
+  set north_pins {}
   foreach bterm [$block getBTerms] {
     if {![string match north_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
       continue
     }
     foreach inst [port_registers [$bterm getNet] out] {
-      set iterm [$inst findITerm CLK]
-      if {[register_arrival [$inst getName]] <= $clk_mean - 10} {
-        continue
-      }
-      set leaf [[[$iterm getNet] getFirstOutput] getInst]
-      if {![is_buffer $leaf]} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect [[$leaf findITerm A] getNet]
+      lappend north_sinks [$inst findITerm CLK]
+      lappend north_pins [clock_pin [$inst getName]]
     }
   }
+  set head [own_branch north [lsort -unique $north_sinks] 2]
+  estimate_parasitics -placement
+  set raised 0
+  while {[max_arrival $north_pins] > $clk_mean - 5 && $raised < 4 && [raise_branch $head]} {
+    incr raised
+    estimate_parasitics -placement
+  }
+  puts "North port registers on their own branch, [format %.1f [max_arrival $north_pins]] ps at the latest"
 
   # WEST AND EAST PORT BRANCH
   # One trunk carries the delay up to the port row and splits at the centre into two mirrored
@@ -335,20 +456,14 @@ if {![info exists ::sram_clock_sources]} {
   set ::trunk_stages 0
   grow_to $port_pins $clk_mean add_trunk_stage
 
-  # A west register that still arrives after its east partner moves up to the split net too.
-  dict for {port names} $::port_registers {
-    if {![string match west_* $port]} {
-      continue
-    }
-    set east [lindex [dict get $::port_registers [regsub {^west_} $port east_]] 0]
-    foreach name $names {
-      if {[register_arrival $name] > [register_arrival $east]} {
-        set iterm [[$block findInst $name] findITerm CLK]
-        $iterm disconnect
-        $iterm connect $split_net
-        puts "Clock of $name moved to [$split_net getName]"
-      }
-    }
+  # The west arm carries more registers than the east one, and arrived 2.6 ps after it. The split
+  # buffer moves west in 4 um steps until every west register leads its east partner.
+  set split [$block findInst clkbuf_port_trunk_0]
+  set shift [expr {4 * [$block getDbUnitsPerMicron]}]
+  for {set step 0} {$step < 8 && [west_lead $::port_registers] < 1.0} {incr step} {
+    lassign [$split getLocation] x y
+    $split setLocation [expr {$x - $shift}] $y
+    estimate_parasitics -placement
   }
   estimate_parasitics -placement
   puts "West port registers lead their east partners by at least [format %.1f [west_lead $::port_registers]] ps"
