@@ -18,7 +18,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE
+.PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE \
+	signoff signoff-block signoff-pair final-checks
 all: final
 
 # STAGE INPUTS
@@ -109,3 +110,42 @@ own-checks: $(STAMPS)/synth.done
 	tests/cases/slvt_share/run.sh
 	tools/pass_through.py $(RESULTS)/1_2_yosys.v
 	tests/cases/pass_through/run.sh
+
+# FINAL CHECKS
+# The own checks of the routed block. The scan flush runs on the final database, and the clock
+# report reads the flow's extracted parasitics.
+final-checks: $(STAMPS)/final.done
+	tests/cases/scan/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef openroad -no_init -no_splash -threads 4 \
+	  -exit tools/clock_report.tcl | grep -v '^\['
+	tests/cases/clock_report/run.sh
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/6_final.odb
+	tools/slvt_share.py $(RESULTS)/6_final.v
+	tools/pass_through.py $(RESULTS)/6_final.v
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the command on each, and the own checks. Every step
+# runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-block final-checks own-checks check-views signoff-pair pair-timing
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-block: $(STAMPS)/final.done
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
+
+signoff-pair: pair-final
+	signoff run signoff/tower_rwc_pair.toml --out build/signoff/tower_rwc_pair -j $(SIGNOFF_CORES)
+
+include mk/views.mk
+include mk/pair.mk
+
+# FEED POINTS
+# signoff/tower_rwc_feed.toml is generated from the floorplan's M7 straps and committed.
+feed-points: $(STAMPS)/floorplan.done
+	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/tower_rwc_feed.toml \
+	  openroad -no_init -no_splash -exit tools/feed_points.tcl

@@ -239,6 +239,41 @@ and one edge late, a pass-through of three cycles in place of two, an address or
 holder was full, and a group that stops on queue credit after its first read.
 
 
+Abutted pair
+============
+
+``tb/tower_rwc_pair_tb.sv`` drives ``tower_rwc_pair``, two instances abutted west to east, with the same
+conventions as the block's testbench. Each instance has its own folder of ordinary vectors,
+``tests/cases/RUN/rwc0/`` and ``tests/cases/RUN/rwc1/``. The west pins take the stream of ``rwc0``, and the
+east pins must show exactly that stream four clk edges later, valid gaps included, two edges per
+instance. The stream that ``rwc1`` expects is generated two cycles later than that of ``rwc0`` and is
+checked against it. Each instance is configured over its own AXI4-Lite slice with its own settings and
+gets its own ``north_ready`` rules, and each north stream is checked against its own expected results.
+The bench refuses vectors in which both instances expect the same results, because a swap of the two
+would then go unseen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Does
+     - Cycles
+   * - ``pair_stream``
+     - three frames, range offsets 37, 37 and 490 west against 300, 5 and 5 east, one commit placed
+       between the two instances' strobes of frame 1, so the west instance applies it a frame later
+     - 29,976
+   * - ``pair_backpressure``
+     - five frames, random ``north_ready`` west, the east instance held until its fifth frame is
+       discarded by overrun while the west one stores it
+     - 55,728
+
+Both runs pass in Verilator (1.5 s and 3.1 s of CPU). A copy of the pair top with a cross-wired stream
+field, with the instances in reverse order, with the two north vectors swapped, with the two
+``north_ready`` bits swapped and with the two ``axi_rdata`` slices swapped each failed at least one run.
+The reversed order is caught only by the commit between the two strobes in ``pair_stream``. Icarus
+builds the bench but had not finished ``pair_stream`` after 11 minutes, so no Icarus result is claimed.
+
+
 Rerunning
 =========
 

@@ -1,4 +1,4 @@
-include = "signoff/tower_rwc.limits.toml"
+include = ["signoff/tower_rwc.limits.toml", "signoff/tower_rwc_feed.toml"]
 design = "design.json"
 patience = 4
 
