@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE \
-	signoff signoff-block signoff-pair final-checks
+	signoff signoff-block signoff-pair final-checks pair-test feed-points
 all: final
 
 # STAGE INPUTS
@@ -95,6 +95,9 @@ SIGNOFF_CORES ?= 8
 
 test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(SIGNOFF_CORES)
+
+pair-test:
+	signoff run signoff/tower_rwc_pair.toml --only lock,design,bench --out build/signoff/pair_test -j $(SIGNOFF_CORES)
 
 early: $(STAMPS)/gplace.done
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)

@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+LIMIT_PS = 10.0
+CORNERS = ("ss", "tt", "ff")
+FLOW_LISTS = {"ss": "WC_NLDM_LIB_FILES", "tt": "TC_NLDM_LIB_FILES", "ff": "BC_NLDM_LIB_FILES"}
+
+# The output load at which each clock-to-output table is read is its first index at or above
+# the port's load in constraints/tower_rwc.sdc.
+PORT_LOADS_FF = (("west_", 4.0), ("east_", 4.0), ("", 10.0))
+
+ROUTED_TCL = r"""
+suppress_msg 1212
+foreach file $::env(LIB_FILES) {
+  read_liberty $file
+}
+read_verilog $::env(NETLIST)
+link_design tower_rwc
+source constraints/views.sdc
+puts "INPUT_TRANSITION $view_input_transition"
+
+# LOADS AND BUDGETS
+set arcs {}
+set measure [open $::env(ARCS)]
+while {[gets $measure line] >= 0} {
+  lappend arcs $line
+}
+close $measure
+foreach arc $arcs {
+  lassign $arc port kind clock edge load
+  if {$kind eq "output"} {
+    set_load $load [get_ports $port]
+  }
+}
+
+# The loads go in ahead of the SPEF, because a load set after it is timed wrongly.
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
+
+# The views hold nominal timing, so the derates come off as they do in write_timing_model.
+unset_timing_derate
+
+# PORT PATHS
+# Every path starts at the port or ends at it with a zero external delay on its own clock, so
+# the launch and capture edges are both at zero for hold and one period apart for setup.
+proc print_arc {port kind clock edge value} {
+  if {$value eq ""} {
+    puts "ROUTED $port $kind $clock $edge none"
+  } else {
+    puts "ROUTED $port $kind $clock $edge [format %.3f [expr {$value * 1e12}]]"
+  }
+}
+
+foreach arc $arcs {
+  lassign $arc port kind clock edge load
+  set pin [get_ports $port]
+  if {$kind in {setup hold}} {
+    set_input_delay 0 -clock $clock $pin
+    set side [expr {$kind eq "setup" ? "max" : "min"}]
+    set worst ""
+    foreach path_end [find_timing_paths -${edge}_from $pin -path_delay $side \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      if {[$path_end is_output_delay] || [$path_end is_unconstrained]} {
+        continue
+      }
+      if {[$path_end target_clk] ne [get_clocks $clock]} {
+        continue
+      }
+      set data [$path_end data_arrival_time]
+      set latency [$path_end target_clk_delay]
+      set margin [$path_end margin]
+      if {$kind eq "setup"} {
+        set value [expr {$data - $latency + $margin}]
+      } else {
+        set value [expr {$latency - $data + $margin}]
+      }
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+    print_arc $port $kind $clock $edge $worst
+  } else {
+    set_output_delay 0 -clock $clock $pin
+    foreach side {max min} {
+      set path_end [lindex [find_timing_paths -${edge}_to $pin -path_delay $side] 0]
+      if {$path_end in {"" NULL} || ![$path_end is_output_delay]} {
+        print_arc $port ${kind}_$side $clock $edge ""
+      } else {
+        print_arc $port ${kind}_$side $clock $edge [$path_end data_arrival_time]
+      }
+    }
+  }
+}
+puts "ROUTED_DONE"
+"""
+
+
+class LibertyError(Exception):
+    pass
+
+
+def fail(message):
+    print(f"VIEWS FAIL: {message}")
+    sys.exit(1)
+
+
+def groups(text, start, end):
+    """Yield (kind, name, body start, body end) of each group at the top level of text[start:end]."""
+    pattern = re.compile(r'([A-Za-z_]+)\s*\(([^)]*)\)\s*\{')
+    position = start
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return
+        depth = 1
+        index = match.end()
+        while depth and index < end:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+            index += 1
+        if depth:
+            raise LibertyError(f"unbalanced group {match.group(1)}({match.group(2)})")
+        yield match.group(1), match.group(2).strip().strip('"'), match.end(), index - 1
+        position = index
+
+
+def attribute(text, name):
+    match = re.search(r'\b' + name + r'\s*:\s*"?([^";]+)"?\s*;', text)
+    return match.group(1).strip() if match else None
+
+
+def numbers(text, name):
+    match = re.search(r'\b' + name + r'\s*\(\s*"([^"]*)"\s*\)', text)
+    if not match:
+        return None
+    return [float(value) for value in match.group(1).split(",")]
+
+
+def port_load(port):
+    for prefix, load in PORT_LOADS_FF:
+        if port.startswith(prefix):
+            return load
+    raise LibertyError(f"no load for {port}")
+
+
+def read_view(path):
+    """Setup, hold and clock-to-output values of the one cell in a view, in ps."""
+    with open(path) as handle:
+        text = handle.read()
+    if attribute(text, "time_unit") != "1ps" or not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)", text):
+        raise LibertyError("the view is not in ps and fF")
+    cells = [group for group in groups(text, 0, len(text)) if group[0] == "library"]
+    if len(cells) != 1:
+        raise LibertyError("no library group")
+    _, _, library_start, library_end = cells[0]
+    cells = [group for group in groups(text, library_start, library_end) if group[0] == "cell"]
+    if len(cells) != 1:
+        raise LibertyError(f"{len(cells)} cells in the view")
+    _, cell_name, cell_start, cell_end = cells[0]
+
+    pins = []
+    for kind, name, start, end in groups(text, cell_start, cell_end):
+        if kind == "pin":
+            pins.append((name, start, end))
+        elif kind == "bus":
+            pins.extend((pin, pin_start, pin_end) for inner, pin, pin_start, pin_end
+                        in groups(text, start, end) if inner == "pin")
+
+    arcs = []
+    for port, start, end in pins:
+        for kind, _, timing_start, timing_end in groups(text, start, end):
+            if kind != "timing":
+                continue
+            timing = text[timing_start:timing_end]
+            timing_type = attribute(timing, "timing_type")
+            clock = attribute(timing, "related_pin")
+            tables = {name: (timing[table_start:table_end]) for name, _, table_start, table_end
+                      in groups(timing, 0, len(timing))}
+            if timing_type in ("setup_rising", "hold_rising"):
+                check = timing_type.split("_")[0]
+                for table, edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
+                    if table in tables:
+                        values = numbers(tables[table], "values")
+                        if values is None or len(values) != 1:
+                            raise LibertyError(f"{port} {check} {edge} is not a scalar")
+                        arcs.append((port, check, clock, edge, None, values[0]))
+            elif timing_type == "rising_edge":
+                load = port_load(port)
+                for table, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    if table not in tables:
+                        raise LibertyError(f"{port} has no {table}")
+                    index = numbers(tables[table], "index_1")
+                    values = numbers(tables[table], "values")
+                    if not index or not values or len(index) != len(values):
+                        raise LibertyError(f"{port} {table} is not a table over load")
+                    column = next((i for i, value in enumerate(index) if value >= load), None)
+                    if column is None:
+                        raise LibertyError(f"{port} {table} ends below {load} fF")
+                    arcs.append((port, "output", clock, edge, index[column], values[column]))
+            elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            else:
+                raise LibertyError(f"{port} has an arc of type {timing_type}, which the check does not know")
+    if not arcs:
+        raise LibertyError("no port arcs")
+    return cell_name, arcs
+
+
+def flow_libraries(corner):
+    """The corner's cell and SRAM Liberty files as the flow's configuration lists them."""
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set, and no libraries were given")
+    names = (FLOW_LISTS[corner], "ADDITIONAL_LIBS")
+    run = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+                          "DESIGN_CONFIG=flow/tower_rwc/config.mk", "WORK_HOME=build/tower_rwc"] + [f"print-{name}" for name in names],
+                         capture_output=True, text=True)
+    files = []
+    for name in names:
+        match = re.search(rf"^{name}: (.*)$", run.stdout, re.MULTILINE)
+        if run.returncode != 0 or not match or not match.group(1).split():
+            fail(f"the flow gives no {name}")
+        files.extend(match.group(1).split())
+    return files
+
+
+def measure(corner, arcs, arguments, work):
+    arcs_file = os.path.join(work, f"arcs_{corner}.txt")
+    with open(arcs_file, "w") as handle:
+        for port, kind, clock, edge, load, _ in arcs:
+            handle.write(f"{{{port}}} {kind} {clock} {edge} {load if load is not None else '-'}\n")
+    script = os.path.join(work, "routed.tcl")
+    with open(script, "w") as handle:
+        handle.write(ROUTED_TCL)
+    libs = os.environ.get(f"{corner.upper()}_LIB_FILES", "").split() or flow_libraries(corner)
+    environment = dict(os.environ, LIB_FILES=" ".join(libs), NETLIST=arguments.netlist,
+                       SPEF=arguments.spef, ARCS=arcs_file)
+    log = os.path.join(work, f"routed_{corner}.log")
+    with open(log, "w") as handle:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads),
+                              "-exit", script], env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                             timeout=arguments.timeout)
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    if run.returncode != 0 or "ROUTED_DONE" not in lines:
+        print("\n".join(lines[-20:]))
+        fail(f"the {corner} timing session did not finish (log {log})")
+    routed = {}
+    transition = None
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["INPUT_TRANSITION"]:
+            transition = fields[1]
+        elif fields[:1] == ["ROUTED"]:
+            _, port, kind, clock, edge, value = fields
+            routed[(port, kind, clock, edge)] = None if value == "none" else float(value)
+    return transition, routed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Liberty views against the routed block's timing")
+    parser.add_argument("--views", required=True, help="folder with tower_rwc_CORNER.lib")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
+                        help="a view to check in place of the one in --views")
+    parser.add_argument("--work", help="folder for the arc lists and logs (default: a temporary one)")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    for path in (arguments.netlist, arguments.spef):
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    chosen = dict(item.split("=", 1) for item in arguments.lib)
+    work = arguments.work or tempfile.mkdtemp(prefix="check_views_")
+    os.makedirs(work, exist_ok=True)
+
+    worst = None
+    misses = 0
+    for corner in arguments.corners.split(","):
+        if corner not in CORNERS:
+            fail(f"unknown corner {corner}")
+        view = chosen.get(corner, os.path.join(arguments.views, f"tower_rwc_{corner}.lib"))
+        if not os.path.isfile(view):
+            fail(f"no view {view}")
+        try:
+            cell, arcs = read_view(view)
+        except (LibertyError, ValueError) as error:
+            fail(f"{view}: {error}")
+        if cell != "tower_rwc":
+            fail(f"{view}: the cell is {cell}, not tower_rwc")
+
+        transition, routed = measure(corner, arcs, arguments, work)
+        # A view holds one clock-to-output value, which write_timing_model takes from the late
+        # arrival. The early arrival runs lower because the kit's pin capacitances are smaller
+        # for min analysis, so it is reported and not judged.
+        rows = []
+        early = None
+        for port, kind, clock, edge, load, value in arcs:
+            key = "output_max" if kind == "output" else kind
+            routed_value = routed.get((port, key, clock, edge))
+            if routed_value is None:
+                fail(f"{corner}: no routed path for {port} {kind} {edge} {clock}")
+            if kind == "output":
+                name = "clock-to-output"
+                where = f"{load:g} fF"
+                early_value = routed.get((port, "output_min", clock, edge))
+                if early_value is None:
+                    fail(f"{corner}: no early routed path for {port} {edge} {clock}")
+                if early is None or value - early_value > early[1]:
+                    early = (f"{port} {edge}", value - early_value)
+            else:
+                name = kind
+                where = f"{transition} ps"
+            rows.append((port, f"{name} {edge} {clock} at {where}", value, routed_value,
+                         value - routed_value))
+
+        rows.sort(key=lambda row: -abs(row[4]))
+        over = [row for row in rows if abs(row[4]) > LIMIT_PS]
+        misses += len(over)
+        print(f"{corner.upper()} view {view}: {len(rows)} arcs, input transition {transition} ps, "
+              f"{len(over)} over {LIMIT_PS:g} ps")
+        print(f"  {'port':<16} {'arc':<42} {'lib ps':>9} {'routed ps':>9} {'diff':>7}")
+        for row in rows[:max(8, len(over))]:
+            print(f"  {row[0]:<16} {row[1]:<42} {row[2]:9.1f} {row[3]:9.1f} {row[4]:7.1f}")
+        if early:
+            print(f"  early clock-to-output up to {early[1]:.1f} ps below the view ({early[0]}), not judged")
+        with open(os.path.join(work, f"check_views_{corner}.txt"), "w") as handle:
+            handle.write("port,arc,lib_ps,routed_ps,diff_ps\n")
+            for row in rows:
+                handle.write(f"{row[0]},{row[1]},{row[2]:.2f},{row[3]:.2f},{row[4]:.2f}\n")
+        if rows and (worst is None or abs(rows[0][4]) > abs(worst[1][4])):
+            worst = (corner, rows[0])
+
+    corner, row = worst
+    print(f"worst: {corner.upper()} {row[0]} {row[1]}: lib {row[2]:.1f} ps, routed {row[3]:.1f} ps, "
+          f"diff {row[4]:+.1f} ps (limit {LIMIT_PS:g} ps)")
+    if misses:
+        fail(f"{misses} arcs differ from the routed block by more than {LIMIT_PS:g} ps")
+    print("VIEWS PASS")
+
+
+if __name__ == "__main__":
+    main()
