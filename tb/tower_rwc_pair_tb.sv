@@ -12,8 +12,10 @@ module tower_rwc_pair_tb;
   localparam int UNIT_DELAY = 2;        // clk edges from a west pin to the east pin of one instance
 
   // DUT PORTS
-  logic        clk;
-  logic        aclk;
+  // The clocks start at 0 by declaration and not in an initial block, so that a simulator that
+  // starts them at 1 or X shows no falling edge at time 0 that would be counted as a clk edge.
+  logic        clk = 1'b0;
+  logic        aclk = 1'b0;
   logic        rst_n;
   logic        aresetn;
   logic        west_valid;
@@ -311,8 +313,6 @@ module tower_rwc_pair_tb;
   // The half period comes from a plusarg, which Verilator cannot prove non-zero.
   /* verilator lint_off ZERODLY */
   initial begin
-    clk = 1'b0;
-    aclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     forever begin
       #(period_ns * 0.5 * 1ns);
