@@ -114,6 +114,25 @@ own-checks: $(STAMPS)/synth.done
 	tools/pass_through.py $(RESULTS)/1_2_yosys.v
 	tests/cases/pass_through/run.sh
 
+# CLOSURE ECO
+# The routed block is mended in a flow variant of its own, on the parasitics that the final report
+# extracted, and sign-off, the views and the final checks read that variant's database and GDS.
+ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+eco_inputs   = $(BLOCK_DIR)/eco.tcl
+eco_settings = true
+
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+VIEW_ODB = $(ECO_RESULTS)/6_final.odb
+VIEW_GDS = $(ECO_RESULTS)/6_final.gds
+
 # FINAL CHECKS
 # The own checks of the routed block. The scan flush runs on the final database, and the clock
 # report reads the flow's extracted parasitics.

@@ -57,3 +57,18 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "in shift the reset synchronisers are bypassed by scan_mode and the tester holds both resets inactive"
+
+# Bit 0 of both AXI4-Lite responses is tied low, because the block answers only OKAY (00) and
+# SLVERR (10).
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers only OKAY and SLVERR, which differ in bit 1 alone"
+
+# Registers are word aligned, and no register field lies in write data bits 15 to 9.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
+         "axi_wdata[14]", "axi_wdata[15]"]
+reason = "accesses are word aligned, so address bits 1 and 0 are not decoded, and no register field holds write data bits 15 to 9 (OFFSET uses 8 to 0, RATE 7 to 0, STEP 31 to 16)"
