@@ -55,12 +55,18 @@
     "inc": [],
     "data": [
       "tests/cases/pair_stream",
-      "tests/cases/pair_backpressure"
+      "tests/cases/pair_backpressure",
+      "tests/cases/pair_framing",
+      "tests/cases/pair_offsets",
+      "tests/cases/pair_queue"
     ],
     "seconds": 20,
     "plusargs": [
       "+test=pair_stream",
-      "+test=pair_backpressure"
+      "+test=pair_backpressure",
+      "+test=pair_framing",
+      "+test=pair_offsets",
+      "+test=pair_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -266,8 +266,24 @@ would then go unseen.
      - five frames, random ``north_ready`` west, the east instance held until its fifth frame is
        discarded by overrun while the west one stores it
      - 55,728
+   * - ``pair_framing``
+     - the block's framing sequence on the pair stream (stray, doubled and missing strobes, a short
+       frame, valid gaps, a status clear that meets a discard), different settings on each instance
+     - 34,955
+   * - ``pair_offsets``
+     - 16 frames with a commit each, so that each instance takes every coarse offset 0 to 7 twice, the
+       east instance in reverse order
+     - 135,866
+   * - ``pair_queue``
+     - four frames with ``north_ready`` held low for 17,000 and 23,000 cycles, so that both queues fill,
+       a pass stops on credit and the queue wraps while deep
+     - 44,989
 
-Both runs pass in Verilator (1.5 s and 3.1 s of CPU). A copy of the pair top with a cross-wired stream
+All five runs pass in Verilator, in 14.6 s of CPU together. The pair's mutants check catches 26 of 30
+mutants and 18 of 20 in control logic. The four survivors are explained by reasoning, not by proof. One
+needs a lag above 46, which no pass reads, one changes only the reset value of ``select1``, which every
+stored frame loads first, one holds a lane's clock gate open, which costs power only, and one acts in scan
+mode only. These figures are for the RTL before the array recoding of runs/09_rtl_registers.rst. A copy of the pair top with a cross-wired stream
 field, with the instances in reverse order, with the two north vectors swapped, with the two
 ``north_ready`` bits swapped and with the two ``axi_rdata`` slices swapped each failed at least one run.
 The reversed order is caught only by the commit between the two strobes in ``pair_stream``. Icarus

@@ -889,6 +889,133 @@ def run_pair_backpressure(lags, rng):
     return west, east
 
 
+def run_pair_framing(lags, rng):
+    west = Case("pair_framing/rwc0", lags, 0x3F4A11ED, 0x0DDF00D5)
+    power_up(west)
+    west.ready_at(0, 2)
+    west.idle_until(400)
+    west.outside(300)
+    s0, _ = west.frame()
+
+    # frame 1 is discarded by a stray segment strobe while frame 0 dumps its last segment
+    s1 = west.samples(2)[0]
+    west.samples(1, strobes=(1, 0))
+    west.outside(20)
+    west.samples(3, strobes=(1, 0))
+
+    # two strobes in a row, a strobe without west_seg and a missing segment strobe
+    west.samples(2, strobes=(0, 1))
+    west.outside(30)
+    west.samples(1, strobes=(0, 1))
+    west.samples(255, k0=1)
+    west.samples(1, strobes=(0, 0))
+    west.outside(40)
+
+    # a strobe one sample into a frame, a frame cut short by the next strobe and an extra
+    # segment strobe
+    west.samples(1)
+    west.samples(600)
+    west.samples(3000)
+    west.samples(1, strobes=(1, 0))
+    west.outside(50)
+    west.idle(500)
+
+    # a full frame with valid gaps, stored on the set that frame 1 took
+    s5 = west.samples(FRAME, gap=1)[0]
+    west.idle(100)
+
+    # a framing discard at the edge of a status clear
+    west.idle(2 * pass_cycles(lags))
+    if west.now % 2:
+        west.idle(1)
+    west.samples(1, strobes=(0, 1))
+    west.samples(40, k0=1)
+    clash = west.samples(1, strobes=(1, 0))[0]
+    west.outside(20)
+    west.idle(400)
+    east = west.delayed("pair_framing/rwc1", 0x5A11E4D2)
+    power_up(east)
+    east.ready_at(0, 1)
+
+    for case, delay in ((west, 0), (east, 2)):
+        case.program(18, random_settings(rng))
+        case.program((s0 + delay) // 2 + 400, random_settings(rng), commit=False)
+        case.commit_at(2 * ((s0 + delay) // 2 + 2000))
+        case.program((s1 + delay) // 2 + 100, random_settings(rng), commit=False)
+        case.read((s5 + delay) // 2 + 1500, STATUS)
+        a = case.read((s5 + delay) // 2 + 1504, DROPS)
+        a = case.write(a + 10, STATUS, 1)
+        a = case.read(a + 10, DROPS)
+        case.read(a, STATUS)
+        case.write((clash + delay + 1) // 2 - 1, STATUS, 1)
+        a = case.read((clash + delay) // 2 + 40, DROPS)
+        case.read(a, STATUS)
+    west.notes.append("frame 0 at %d, frame 1 at %d, gapped frame at %d, clear against a discard at %d"
+                      % (s0, s1, s5, clash))
+    return west, east
+
+
+def run_pair_offsets(lags, rng):
+    west = Case("pair_offsets/rwc0", lags, 0x0FF5E7C0, 0x1A2B3C4D)
+    power_up(west)
+    west.idle_until(400)
+    west.outside(200)
+    strobes = [west.frame()[0] for _ in range(16)]
+    west.idle(200)
+    east = west.delayed("pair_offsets/rwc1", 0x4D3C2B1A)
+    power_up(east)
+    east.ready_at(0, 2)
+
+    # Every coarse select (offset bits 8 to 6) with a fine part of 15 and of 63, so that the
+    # lags reach every 16-chip copy of the select between them.
+    west_offsets = [64 * (k % 8) + (15 if k < 8 else 63) for k in range(16)]
+    east_offsets = [64 * (7 - k % 8) + (63 if k < 8 else 15) for k in range(16)]
+    for case, offsets, delay in ((west, west_offsets, 0), (east, east_offsets, 2)):
+        a = case.program(18, random_settings(rng, offsets[0]))
+        for number, strobe in enumerate(strobes[:-1]):
+            a = case.write((strobe + delay) // 2 + 200, OFFSET, offsets[number + 1])
+            case.write(a, CONTROL, 1)
+            case.read((strobe + delay) // 2 + 1000, OFFSET)
+        case.read(case.now // 2 + 100, DROPS)
+    west.notes.append("16 frames from %d, offsets %s west and %s east" % (strobes[0], west_offsets, east_offsets))
+    return west, east
+
+
+def run_pair_queue(lags, rng):
+    west = Case("pair_queue/rwc0", lags, 0x9E3779B9, 0x7F4A7C15)
+    pass_length = pass_cycles(lags)
+    power_up(west)
+    west.idle_until(400)
+    west.outside(100)
+    strobes = [west.frame()[0] for _ in range(4)]
+    west.idle(300)
+
+    # Each instance holds north_ready low in the middle of its first pass until the queue is
+    # full and a later pass waits for credit, so that the queue wraps while it is deep.
+    west_low = strobes[1] + 2000
+    west_release = strobes[3] + 3000
+    east_low = strobes[1] + 3000
+    east_release = strobes[3] + FRAME + 1500
+    west.idle_until(east_release + 2 * pass_length + 1500)
+    east = west.delayed("pair_queue/rwc1", 0x2545F491)
+    power_up(east)
+    west.ready_at(west_low, 0)
+    west.ready_at(west_release, 1)
+    east.ready_at(0, 2)
+    east.ready_at(east_low, 0)
+    east.ready_at(east_release, 2)
+
+    for case, delay, release in ((west, 0, west_release), (east, 2, east_release)):
+        case.program(18, random_settings(rng))
+        case.program((strobes[1] + delay) // 2 + 300, random_settings(rng))
+        case.read(release // 2 - 100, STATUS)
+        case.read(release // 2 - 96, DROPS)
+        case.read(case.now // 2 - 100, STATUS)
+    west.notes.append("frames at %s, north_ready low from %d to %d west and from %d to %d east"
+                      % (strobes, west_low, west_release, east_low, east_release))
+    return west, east
+
+
 # MAIN
 
 def main():
@@ -910,6 +1037,9 @@ def main():
         ("reset_aclk", lambda rng: run_reset_aclk(args.lags, rng)),
         ("pair_stream", lambda rng: run_pair_stream(args.lags, rng)),
         ("pair_backpressure", lambda rng: run_pair_backpressure(args.lags, rng)),
+        ("pair_framing", lambda rng: run_pair_framing(args.lags, rng)),
+        ("pair_offsets", lambda rng: run_pair_offsets(args.lags, rng)),
+        ("pair_queue", lambda rng: run_pair_queue(args.lags, rng)),
     ]
     for number, (name, build) in enumerate(builders):
         if args.only and name not in args.only:
