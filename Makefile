@@ -136,14 +136,14 @@ VIEW_GDS = $(ECO_RESULTS)/6_final.gds
 # FINAL CHECKS
 # The own checks of the routed block. The scan flush runs on the final database, and the clock
 # report reads the flow's extracted parasitics.
-final-checks: $(STAMPS)/final.done
-	tests/cases/scan/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef openroad -no_init -no_splash -threads 4 \
+final-checks: $(STAMPS)/eco.done
+	tests/cases/scan/run.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -no_splash -threads 4 \
 	  -exit tools/clock_report.tcl | grep -v '^\['
 	tests/cases/clock_report/run.sh
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/6_final.odb
-	tools/slvt_share.py $(RESULTS)/6_final.v
-	tools/pass_through.py $(RESULTS)/6_final.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(ECO_RESULTS)/6_final.odb
+	tools/slvt_share.py $(ECO_RESULTS)/6_final.v
+	tools/pass_through.py $(ECO_RESULTS)/6_final.v
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. Every step
@@ -157,7 +157,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-signoff-block: $(STAMPS)/final.done
+signoff-block: $(STAMPS)/eco.done
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
 
 signoff-pair: pair-final

@@ -3,10 +3,10 @@ Runs
 ====
 
 One row per run of the flow that decided something. Slack is in ps at SS (setup) and FF (hold), with
-5% OCV, 30 ps setup and 10 ps hold uncertainty, in the functional mode, from our own OpenSTA session on
-the run's database with placement parasitics and ideal clocks (no tree is built yet). Area is that of the
-standard cells and macros. No run has reached global routing, so overflow and DRC are not measured yet.
-The clock tree row uses propagated clocks.
+5% OCV, 30 ps setup and 10 ps hold uncertainty, in the functional mode. Up to ``place-flow`` it comes
+from our own OpenSTA session with placement parasitics and ideal clocks, for the clock tree runs with
+propagated clocks, and for routed runs from ``signoff run`` on extracted parasitics. Area is that of the
+standard cells and macros, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,53 @@ The clock tree row uses propagated clocks.
      - n/a
      - not measured
      - :doc:`06_clock_tree`
+   * - cts-flow
+     - ca5a367
+     - clock tree (committed step of 56d4013)
+     - +0.2 (flow)
+     - 0
+     - +10.0 (flow, margin)
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`07_clock_branches`
+   * - route-flow
+     - ca5a367
+     - detailed routing, stopped in its second iteration to free memory
+     - +2.3 (flow, global route)
+     - 0
+     - +10.0 (flow, margin)
+     - 0
+     - not reached
+     - not measured
+     - :doc:`07_clock_branches`
+   * - cts-lift
+     - ca5a367 with late sinks reconnected one stage up
+     - clock tree
+     - +8.1 (flow)
+     - 0
+     - +10.0 (flow, margin)
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`07_clock_branches`
+   * - cts-branches
+     - d51f53f
+     - clock tree (own branches)
+     - +7.8 (flow)
+     - 0
+     - +10.0 (flow, margin)
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`07_clock_branches`
+   * - route-branches
+     - d51f53f (flow), 05558d3 (RTL)
+     - GDS, whole sign-off run
+     - +21.3
+     - 0
+     - -6.0
+     - 0
+     - 0 (20,941 stock markers)
+     - 17,571
+     - :doc:`08_route_signoff`

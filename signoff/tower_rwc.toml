@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/tower_rwc/results/asap7/tower_rwc/base/1_2_yosys.v"
-odb = "build/tower_rwc/results/asap7/tower_rwc/base/6_final.odb"
-gds = "build/tower_rwc/results/asap7/tower_rwc/base/6_final.gds"
+odb = "build/tower_rwc/results/asap7/tower_rwc/eco/6_final.odb"
+gds = "build/tower_rwc/results/asap7/tower_rwc/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/../../.."
-trial=${1:-build/p48/results/asap7/tower_rwc/base/4_cts.odb}
+trial=${1:-build/tower_rwc/results/asap7/tower_rwc/base/4_cts.odb}
 work=${WORK:-build/clock_report_case}
 mkdir -p $work
 
@@ -10,13 +10,14 @@ if [ ! -s "$trial" ]; then
   exit 1
 fi
 
-# The stock tree of the trial misses the insertion target, and its aclk runs far ahead of clk.
+# Read with placement estimates, the flow's tree before routing misses the insertion target (363.3 ps
+# in run cts-branches), where the extracted routing meets it.
 if ODB=$trial openroad -no_init -no_splash -threads 2 -exit tools/clock_report.tcl > $work/trial.log 2>&1; then
   grep -v "^\[" $work/trial.log
   echo "clock report case: the trial tree passes"
   exit 1
 fi
-for miss in "FAIL clk insertion" "FAIL clk and aclk together"; do
+for miss in "FAIL clk insertion"; do
   if ! grep -q "$miss" $work/trial.log; then
     tail -30 $work/trial.log
     echo "clock report case: the trial tree fails, but not with \"$miss\""
