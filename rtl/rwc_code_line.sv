@@ -16,29 +16,25 @@ module rwc_code_line #(
   localparam int HISTORY = LAGS + 511;
   localparam int WIDTH1 = LAGS + 63;
   localparam int WIDTH2 = LAGS + 7;
-  localparam int GROUP = 16;                  // chips per select copy
-  localparam int GROUPS1 = (WIDTH1 + GROUP - 1) / GROUP;
-  localparam int GROUPS2 = (WIDTH2 + GROUP - 1) / GROUP;
-  localparam int GROUPS3 = (LAGS + GROUP - 1) / GROUP;
 
   logic [HISTORY-1:0] history_nonzero;
   logic [HISTORY-1:0] history_negative;
 
-  logic [7:0] select1 [GROUPS1];
+  logic [7:0] select1;
   logic [5:0] offset_low;
   logic [WIDTH1-1:0] pick1_nonzero;
   logic [WIDTH1-1:0] pick1_negative;
 
   logic [WIDTH1-1:0] stage1_nonzero;
   logic [WIDTH1-1:0] stage1_negative;
-  logic [7:0] select2 [GROUPS2];
+  logic [7:0] select2;
   logic [2:0] offset_fine;
   logic [WIDTH2-1:0] pick2_nonzero;
   logic [WIDTH2-1:0] pick2_negative;
 
   logic [WIDTH2-1:0] stage2_nonzero;
   logic [WIDTH2-1:0] stage2_negative;
-  logic [7:0] select3 [GROUPS3];
+  logic [7:0] select3;
   logic [LAGS-1:0] pick3_nonzero;
   logic [LAGS-1:0] pick3_negative;
 
@@ -59,18 +55,13 @@ module rwc_code_line #(
   end
 
   // OFFSET LOAD
-  // The stage 1 select is kept one-hot in a copy per 16 chips to bound its fanout.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_low <= 6'd0;
-      for (int g = 0; g < GROUPS1; g++) begin
-        select1[g] <= 8'd1;
-      end
+      select1 <= 8'd1;
     end else if (snap_take) begin
       offset_low <= take_offset[5:0];
-      for (int g = 0; g < GROUPS1; g++) begin
-        select1[g] <= one_hot(take_offset[8:6]);
-      end
+      select1 <= one_hot(take_offset[8:6]);
     end
   end
 
@@ -80,8 +71,8 @@ module rwc_code_line #(
     pick1_negative = '0;
     for (int j = 0; j < WIDTH1; j++) begin
       for (int a = 0; a < 8; a++) begin
-        pick1_nonzero[j] = pick1_nonzero[j] | (select1[j / GROUP][a] & history_nonzero[64 * a + j]);
-        pick1_negative[j] = pick1_negative[j] | (select1[j / GROUP][a] & history_negative[64 * a + j]);
+        pick1_nonzero[j] = pick1_nonzero[j] | (select1[a] & history_nonzero[64 * a + j]);
+        pick1_negative[j] = pick1_negative[j] | (select1[a] & history_negative[64 * a + j]);
       end
     end
   end
@@ -90,9 +81,7 @@ module rwc_code_line #(
     stage1_nonzero <= pick1_nonzero;
     stage1_negative <= pick1_negative;
     offset_fine <= offset_low[2:0];
-    for (int g = 0; g < GROUPS2; g++) begin
-      select2[g] <= one_hot(offset_low[5:3]);
-    end
+    select2 <= one_hot(offset_low[5:3]);
   end
 
   // STAGE 2, OFFSET BITS 5 TO 3
@@ -101,8 +90,8 @@ module rwc_code_line #(
     pick2_negative = '0;
     for (int j = 0; j < WIDTH2; j++) begin
       for (int a = 0; a < 8; a++) begin
-        pick2_nonzero[j] = pick2_nonzero[j] | (select2[j / GROUP][a] & stage1_nonzero[8 * a + j]);
-        pick2_negative[j] = pick2_negative[j] | (select2[j / GROUP][a] & stage1_negative[8 * a + j]);
+        pick2_nonzero[j] = pick2_nonzero[j] | (select2[a] & stage1_nonzero[8 * a + j]);
+        pick2_negative[j] = pick2_negative[j] | (select2[a] & stage1_negative[8 * a + j]);
       end
     end
   end
@@ -110,9 +99,7 @@ module rwc_code_line #(
   always_ff @(posedge clk) begin
     stage2_nonzero <= pick2_nonzero;
     stage2_negative <= pick2_negative;
-    for (int g = 0; g < GROUPS3; g++) begin
-      select3[g] <= one_hot(offset_fine);
-    end
+    select3 <= one_hot(offset_fine);
   end
 
   // STAGE 3, OFFSET BITS 2 TO 0
@@ -121,8 +108,8 @@ module rwc_code_line #(
     pick3_negative = '0;
     for (int j = 0; j < LAGS; j++) begin
       for (int a = 0; a < 8; a++) begin
-        pick3_nonzero[j] = pick3_nonzero[j] | (select3[j / GROUP][a] & stage2_nonzero[a + j]);
-        pick3_negative[j] = pick3_negative[j] | (select3[j / GROUP][a] & stage2_negative[a + j]);
+        pick3_nonzero[j] = pick3_nonzero[j] | (select3[a] & stage2_nonzero[a + j]);
+        pick3_negative[j] = pick3_negative[j] | (select3[a] & stage2_negative[a + j]);
       end
     end
   end

@@ -21,8 +21,8 @@ module rwc_dump #(
   localparam int WORDS = (LAGS + 15) / 16;
 
   logic        dump_clk;
-  logic [15:0] dump_i [LAGS];
-  logic [15:0] dump_q [LAGS];
+  logic [LAGS-1:0][15:0] dump_i;
+  logic [LAGS-1:0][15:0] dump_q;
 
   logic [WORDS-1:0] phase;                       // word presented at the next edge
   logic [WORDS-1:0] word_select [4];             // copy of phase per bank

@@ -17,9 +17,6 @@ module rwc_lag_column #(
   logic [COLUMN_LAGS-1:0] first_i;
   logic [COLUMN_LAGS-1:0] first_q;
 
-  logic signed [18:0] sum_i [COLUMN_LAGS];
-  logic signed [18:0] sum_q [COLUMN_LAGS];
-
   // FAN-OUT REGISTERS
   // The first-sample flag is copied per lag and component, one copy per 19-bit adder.
   always_ff @(posedge clk) begin
@@ -33,6 +30,8 @@ module rwc_lag_column #(
   // A segment starts from 2 rather than 0, which carries the rounding offset of the dump.
   // A sample that does not count arrives as zero, so the sums hold without an enable.
   for (genvar k = 0; k < COLUMN_LAGS; k++) begin : g_lag
+    logic [18:0] sum_i;
+    logic [18:0] sum_q;
     logic [18:0] term_i;
     logic [18:0] term_q;
     logic [18:0] base_i;
@@ -40,16 +39,16 @@ module rwc_lag_column #(
 
     assign term_i = {19{chip_nonzero[k]}} & ({19{chip_negative[k]}} ^ 19'(column_i));
     assign term_q = {19{chip_nonzero[k]}} & ({19{chip_negative[k]}} ^ 19'(column_q));
-    assign base_i = first_i[k] ? 19'd2 : sum_i[k];
-    assign base_q = first_q[k] ? 19'd2 : sum_q[k];
+    assign base_i = first_i[k] ? 19'd2 : sum_i;
+    assign base_q = first_q[k] ? 19'd2 : sum_q;
 
     always_ff @(posedge clk) begin
-      sum_i[k] <= base_i + term_i + 19'(chip_negative[k]);
-      sum_q[k] <= base_q + term_q + 19'(chip_negative[k]);
+      sum_i <= base_i + term_i + 19'(chip_negative[k]);
+      sum_q <= base_q + term_q + 19'(chip_negative[k]);
     end
 
-    assign rounded_i[17*k +: 17] = sum_i[k][18:2];
-    assign rounded_q[17*k +: 17] = sum_q[k][18:2];
+    assign rounded_i[17*k +: 17] = sum_i[18:2];
+    assign rounded_q[17*k +: 17] = sum_q[18:2];
   end
 
 endmodule
