@@ -114,7 +114,12 @@ Views
 The timing models are written from constraints without a driving cell on any port, because the model
 would otherwise count the driver in every arc and the SoC would count its own driver again. Every input
 gets a 20 ps transition instead. ``make check-views`` compares each port path of each model with the
-routed macro's extracted timing and fails on a difference of more than 10 ps.
+routed macro's extracted timing and fails on a difference of more than 10 ps. On the database of run
+``eco-signoff`` the worst of the 1,656 arcs of the three views differs by 3.4 ps (``axi_rdata[29]``
+clock-to-output at SS). A view holds one clock-to-output value for each arc, the late one, so the early
+clock-to-output of the routed macro is up to 30 ps below the view's (``north_valid`` at SS). A top that
+times hold with the views is optimistic by that much, and hold across the boundary is therefore checked
+flat.
 
 
 Abutted pair
@@ -129,4 +134,11 @@ and M9 straps that stand for the SoC's grid.
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay.
+for a neighbour that launches at the same clock edge with no external delay. In run ``pair-eco`` the
+seam has +574.7 ps of setup slack at SS and +71.5 ps of hold slack at FF. Inside the instances,
+``north_ready`` misses setup by 16.8 ps at SS once it passes the pair's port buffer, so the SoC should
+drive ``north_ready`` of each copy from a register close to its pin.
+
+Sign-off of the pair reads the block through its views, and its port budgets then count from the pair's
+clock ports rather than from the mean of the instances' registers, which the views do not show. Port
+slack there reads about 300 ps worse than flat, and the flat timing is the check that counts.

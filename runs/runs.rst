@@ -141,3 +141,23 @@ standard cells and macros, without fill.
      - 0 (20,941 stock markers)
      - 17,571
      - :doc:`08_route_signoff`
+   * - eco-signoff
+     - 421638c (flow), 05558d3 (RTL)
+     - closure ECO, GDS, whole sign-off run
+     - +21.9
+     - 0
+     - +5.6
+     - 0
+     - 0 (20,947 stock markers)
+     - 17,597
+     - :doc:`10_eco_signoff`
+   * - pair-eco
+     - 421638c, views of eco-signoff
+     - pair GDS, whole sign-off run, flat timing
+     - +574.7 across the seam, -16.8 inside (flat)
+     - not measured
+     - +71.5 across the seam, +1.4 inside (flat)
+     - 0
+     - see record
+     - 63,309
+     - :doc:`11_pair_signoff`
