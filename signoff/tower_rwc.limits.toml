@@ -65,3 +65,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8192
+
+# Outline fixed at RTL freeze: die 126.252 x 250.560 um from the 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 31634
