@@ -28,7 +28,6 @@ module rwc_result_queue #(
   logic [7:0] read_pointer;
   logic [8:0] stored;
   logic [1:0] words_claimed;            // fetched or in flight
-  logic [1:0] skid_count;
   logic       drain_read;
   logic       word_done;
 
@@ -114,7 +113,7 @@ module rwc_result_queue #(
   logic [1:0]   part;
   logic         push;
 
-  assign push = word_full[drain_slot] && skid_count != 2'd2;
+  assign push = word_full[drain_slot] && !skid_valid;
   assign word_done = push && part == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -151,69 +150,56 @@ module rwc_result_queue #(
     end
   end
 
-  // SKID REGISTER
-  logic [31:0] skid [2];
-  logic        skid_head;
-  logic        skid_tail;
+  // NORTH PORT AND SKID REGISTER
+  // north_ready only loads the north register and clears the skid register. A result moves on
+  // whenever the skid register is empty, so the drain and the index count never wait on it.
+  logic [15:0] result_i;
+  logic [15:0] result_q;
+  logic [9:0]  push_index;
   logic        north_load;
-  logic        pop;
+  logic        skid_valid;
+  logic [15:0] skid_i;
+  logic [15:0] skid_q;
+  logic [9:0]  skid_index;
 
+  assign result_i = word[drain_slot][32 * part + 16 +: 16];
+  assign result_q = word[drain_slot][32 * part +: 16];
   assign north_load = north_ready || !north_valid;
-  assign pop = north_load && skid_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_index <= 10'd0;
+    end else if (push) begin
+      push_index <= push_index == 10'(RESULTS - 1) ? 10'd0 : push_index + 10'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      skid[skid_tail] <= word[drain_slot][32 * part +: 32];
+      skid_i <= result_i;
+      skid_q <= result_q;
+      skid_index <= push_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
-      skid_head <= 1'b0;
-      skid_tail <= 1'b0;
-    end else begin
-      if (push && !pop) begin
-        skid_count <= skid_count + 2'd1;
-      end else if (pop && !push) begin
-        skid_count <= skid_count - 2'd1;
-      end
-      if (push) begin
-        skid_tail <= !skid_tail;
-      end
-      if (pop) begin
-        skid_head <= !skid_head;
-      end
-    end
-  end
-
-  // NORTH PORT
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      skid_valid <= 1'b0;
       north_valid <= 1'b0;
-    end else if (north_load) begin
-      north_valid <= skid_count != 2'd0;
+      north_index <= 10'd0;
+    end else begin
+      skid_valid <= (skid_valid || push) && !north_load;
+      if (north_load) begin
+        north_valid <= skid_valid || push;
+        north_index <= skid_valid ? skid_index : push_index;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (north_load) begin
-      north_i <= skid[skid_head][31:16];
-      north_q <= skid[skid_head][15:0];
-    end
-  end
-
-  // The successor is kept ready in its own register, so north_ready only selects it. Counting
-  // behind north_ready left 5 ps of the 450 ps that the input has inside the block.
-  logic [9:0] index_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      north_index <= 10'd0;
-      index_next <= 10'd1;
-    end else if (north_valid && north_ready) begin
-      north_index <= index_next;
-      index_next <= index_next == 10'(RESULTS - 1) ? 10'd0 : index_next + 10'd1;
+      north_i <= skid_valid ? skid_i : result_i;
+      north_q <= skid_valid ? skid_q : result_q;
     end
   end
 
