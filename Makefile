@@ -35,9 +35,9 @@ synth_inputs       = $(VERILOG_FILES) $(sort $(SDC_FILE) constraints/$(DESIGN).s
 synth_settings     = $(call stage_settings,section !~ /^(FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$$/); \
 	echo '$(DONT_USE_CELLS)'
 floorplan_inputs   = $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl \
-	$(wildcard $(BLOCK_DIR)/scan_swap.tcl)
+	$(BLOCK_DIR)/scan_swap.tcl
 floorplan_settings = $(call stage_settings,section == "FLOORPLAN")
-place_inputs       = $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/detail_place.tcl $(wildcard $(BLOCK_DIR)/scan_stitch.tcl)
+place_inputs       = $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/detail_place.tcl $(BLOCK_DIR)/scan_stitch.tcl
 place_settings     = $(call stage_settings,section == "PLACEMENT")
 cts_inputs         = $(BLOCK_DIR)/clock.tcl $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
 cts_settings       = $(call stage_settings,section == "CLOCK TREE")

@@ -134,6 +134,19 @@ if {abs($aspect - 2.0) > 0.1} {
   miss "core height / width is [format %.3f $aspect], not 2 +/- 0.1"
 }
 
+# TRACK GRID
+# Abutted instances see the same tracks only if the die is a whole number of 1.728 um wide (the
+# least common multiple of the site and the M1 to M7 vertical pitches) and of 8.64 um tall.
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+puts "die [microns $die_width] x [microns $die_height] um"
+foreach {size name step} [list $die_width width 1.728 $die_height height 8.64] {
+  set grid [ord::microns_to_dbu $step]
+  if {$size % $grid != 0} {
+    miss "die $name [microns $size] um is not a whole multiple of $step um"
+  }
+}
+
 # UTILIZATION AT FLOORPLAN
 # Placement removes and adds buffers, so the cells are counted in the floorplan database of the run.
 set floorplan_file [file join $::env(RESULTS_DIR) 2_1_floorplan.odb]

@@ -38,9 +38,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ABC_AREA        = 0
 
 # FLOORPLAN
-# Core 2:1 tall, sized so that the cells (scan flops included) and macros fill 56% of it.
-export CORE_AREA       = 1.08 1.08 125.172 249.48
-export DIE_AREA        = 0 0 126.252 250.56
+# Core 2:1 tall, sized so that the cells (scan flops included) and macros fill 56% of it. The die
+# is 73 x 1.728 um wide and 29 x 8.64 um tall. 1.728 um is the least common multiple of the site
+# and of the M1 to M7 vertical pitches, so every instance of an abutted row sees the same tracks.
+export CORE_AREA       = 1.08 1.08 125.064 249.48
+export DIE_AREA        = 0 0 126.144 250.56
 
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS  = $(BLOCK_DIR)/pins.tcl

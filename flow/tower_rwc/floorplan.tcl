@@ -112,9 +112,4 @@ foreach inst [list $bank(0) $bank(1) $bank(2) $bank(3) $queue(0) $queue(1)] {
 }
 
 # SCAN FLOPS
-set scan_swap [file join [file dirname [info script]] scan_swap.tcl]
-if {[file exists $scan_swap]} {
-  source $scan_swap
-} else {
-  puts "SCAN: $scan_swap is missing, so no flop is swapped to a scan flop."
-}
+source [file join [file dirname [info script]] scan_swap.tcl]

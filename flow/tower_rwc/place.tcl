@@ -1,12 +1,47 @@
 # SCAN CHAINS
 # Every pin is fixed in the floorplan, so the placement without pins is skipped and the chains
 # are stitched here instead, once global placement has given every flop its location.
-set scan_stitch [file join [file dirname [info script]] scan_stitch.tcl]
-if {[file exists $scan_stitch]} {
-  source $scan_stitch
-} else {
-  puts "SCAN: $scan_stitch is missing, so no scan chain is stitched."
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# OUTPUT BUFFERS
+# The flow buffered its ports before the chains were stitched, so a scan_out pin is now driven by
+# the last flop of its chain. Every output that is not driven by a buffer or a tie cell gets a
+# BUFx4 here, and the moves below put every output buffer next to its pin. A long wire between
+# a register and its pin made the timing views read arcs up to 84 ps short (run route-branches).
+set port_block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set added 0
+foreach bterm [$port_block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 7301 "Output [$bterm getName] has no driver."
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {[regexp {^(BUF|TIE)} $driver_master]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set inner [odb::dbNet_create $port_block port_${name}_inner]
+  $driver disconnect
+  $driver connect $inner
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  set buffer [odb::dbInst_create $port_block $buffer_master port_${name}_buffer]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr added
 }
+puts "PORTS: $added outputs buffered after scan stitching"
 
 # PORT REGISTERS
 # Global placement leaves some stream and result port registers tens of um inside the block,
@@ -68,6 +103,22 @@ foreach bterm [$port_block getBTerms] {
     $inst setLocation $x $y
     incr moved
   }
+}
+
+# The south outputs (AXI4-Lite and scan) keep their registers where the placer put them, and only
+# the buffer moves next to the pin.
+foreach bterm [$port_block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^(west|east|north)_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  $inst setLocation $pin_x [expr {[$core yMin] + 500}]
+  incr moved
 }
 puts "PORTS: $moved port cells moved next to their pins."
 

@@ -15,7 +15,7 @@ if ! openroad -no_init -no_splash -threads 4 -db "$database" -exit tools/check_f
   exit 1
 fi
 
-for mutation in move_macro move_pin; do
+for mutation in move_macro move_pin widen_die; do
   BAD_DATABASE=$work/$mutation.odb openroad -no_init -no_splash -threads 4 -db "$database" \
     -exit tests/cases/floorplan/$mutation.tcl > $work/$mutation.make.log 2>&1
   if [ ! -s $work/$mutation.odb ]; then
@@ -31,4 +31,4 @@ for mutation in move_macro move_pin; do
 done
 
 grep -h "CHECK" $work/good.log
-echo "floorplan case: the design passes and both moved copies fail"
+echo "floorplan case: the design passes and every damaged copy fails"
