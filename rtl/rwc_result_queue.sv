@@ -112,6 +112,7 @@ module rwc_result_queue #(
   logic         drain_slot;
   logic [1:0]   part;
   logic         push;
+  logic         skid_valid;
 
   assign push = word_full[drain_slot] && !skid_valid;
   assign word_done = push && part == 2'd3;
@@ -157,7 +158,6 @@ module rwc_result_queue #(
   logic [15:0] result_q;
   logic [9:0]  push_index;
   logic        north_load;
-  logic        skid_valid;
   logic [15:0] skid_i;
   logic [15:0] skid_q;
   logic [9:0]  skid_index;
