@@ -65,7 +65,8 @@
       "+test=saturation",
       "+test=axi",
       "+test=reset_clk",
-      "+test=reset_aclk"
+      "+test=reset_aclk",
+      "+test=north_port"
     ]
   },
   "spec": "doc/specification.rst",

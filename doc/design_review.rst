@@ -9,8 +9,24 @@ the specification. The 19-bit accumulator range, the bank interleave, the lag ra
 6,144-read pass with its four-cycle stall per dump, the store and queue sizes, the pin counts (25, 25, 44
 and 120) and the channel widths were recomputed and found correct.
 
-The bench runs named below are workload, backpressure, gaps, framing, extremes, saturation, axi, reset_clk
-and reset_aclk.
+The north port change after the first full pass was reviewed in the same way before its RTL was written. It
+puts a one-entry skid register in front of the north output register, so that ``north_ready`` loads only the
+north output register and clears the skid register, and it gives each result its index when the result
+leaves its word register. These cases were worked through the change and passed:
+
+- back-pressure up to an overrun discard and the recovery after it, with no result lost, repeated or
+  reordered and the queue credit kept,
+- ``north_ready`` toggling every cycle, falling at the edges that push a result and rising with the skid
+  register full, with no bubble,
+- an aclk reset alone, which does not touch the north port, and a clk reset alone, after which
+  ``north_valid`` is 0 in the first cycle, the skid register is empty and the next result gets index 0,
+- the index given at each push against the transfer count, which agree because the k-th push is the k-th
+  transfer.
+
+F-1 and F-2 are the faults that this review found.
+
+The bench runs named below are workload, backpressure, gaps, framing, extremes, saturation, axi, reset_clk,
+reset_aclk and north_port.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +149,19 @@ and reset_aclk.
      - A clk reset loads both snapshots with the register defaults and ``last`` with 0, so such a frame uses
        offset 0, rates 0 and steps 0. The reset drops an armed commit, so software commits again after it.
      - reset_clk
+   * - F-1
+     - A clk reset alone arrives while ``north_ready`` is low and both the north output register and the skid
+       register hold a result. The change did not say that the reset overrides the load enable. With the
+       reset behind the enable, ``north_valid`` stays 1 through the reset, and the stale results 37 and 38
+       leave before results 0 and 1 of the next frame.
+     - medium
+     - ``north_valid``, the valid flag of the skid register and ``north_index`` are reset ahead of the enable,
+       so the clk reset clears them whatever ``north_ready`` is.
+     - north_port (``rst_n`` alone with both registers full and ``north_ready`` low, then high from the
+       release), reset_clk
+   * - F-2
+     - Under the rule that datapath registers qualified by a valid have no reset, ``north_index`` would be
+       unknown after power-up, where it had been 0, and would keep a stale index through a clk reset.
+     - low
+     - ``north_index`` is reset to 0.
+     - four-state reset simulation, north_port and reset_clk (``north_index`` 0 at every edge in reset)

@@ -6,9 +6,9 @@ TOWER-RWC has three data interfaces. The sample stream enters at the west edge a
 the results leave north on a valid/ready stream, and the configuration is written over AXI4-Lite at the south
 edge, where the clocks, resets and scan ports also enter. Every input of these three interfaces is captured by
 a port register next to its pin, and every output is driven straight from a port register. There are two
-exceptions. ``north_ready`` drives the enables of the north output register and the skid register directly,
-and the AXI4-Lite valid and ready inputs reach the holding and response registers through their handshake
-logic.
+exceptions. ``north_ready`` drives the load enable of the north output register and the clear of the skid
+register's valid flag directly, and the AXI4-Lite valid and ready inputs reach the holding and response
+registers through their handshake logic.
 
 The function behind the ports, the number formats and the schedule are given in the TOWER-RWC
 specification. Figures here are for ``LAGS`` = 48, the default of the top module, unless a formula is
@@ -549,7 +549,7 @@ until ``aclk_rst_n`` rises at the second aclk edge after the release.
      - ``east_valid`` 0
      - unaffected
    * - north stream
-     - ``north_valid`` 0, ``north_ready`` ignored
+     - ``north_valid`` 0 and ``north_index`` 0 from the first clk edge of the reset, ``north_ready`` ignored
      - unaffected
    * - AXI4-Lite
      - ready outputs 0, held requests kept, a raised ``axi_bvalid`` or ``axi_rvalid`` holds until taken
@@ -594,6 +594,9 @@ Where requests meet
      - the write goes first and the read follows one cycle later, results are unchanged
    * - ``north_ready`` falls while a result is on the port
      - no transfer at an edge with ``north_ready`` 0, ``north_valid`` and the data hold
+   * - clk reset while results wait on the north port with ``north_ready`` 0
+     - the reset wins, ``north_valid`` is 0 from the first clk edge of the reset, the waiting results are
+       lost, and the first result after the reset has index 0
    * - status clear and a new event at the same clk edge
      - the bit stays set and its counter becomes 1
    * - framing discard and overrun at one sample

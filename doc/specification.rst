@@ -430,12 +430,20 @@ The queue holds 256 entries of one group (four results) each, 1,024 results or t
 the free entries. An entry is reserved when the first read (s = 0) of its group issues, and that read waits
 until an entry is free. The entry is released when the drain reads it out of the macros.
 
-The drain keeps at most two entries outside the macros, in its two word registers. It reads the next entry
-once the older of the two has moved its last result into the skid register, so no more than seven earlier
-results are waiting at that point (four in a word register, two in the skid register and one in the north
-output register). With ``north_ready`` held low the drain holds eight results, two entries, outside the
-macros. A group write into the queue has priority over a drain read in the same cycle, and the read waits
-one cycle.
+The drain keeps at most two entries in its two word registers, and a one-entry skid register stands between
+them and the north output register. A result leaves its word register whenever the skid register is empty.
+It goes straight into the north output register if that register loads in the same cycle, and into the skid
+register otherwise. The drain reads the next entry once the older word register has passed on its last
+result, so no more than six earlier results are waiting at that point (four in the other word register, one
+in the skid register and one in the north output register). With ``north_ready`` held low the drain stops
+with seven to ten results outside the macros, depending on where in an entry the last transfer fell. Ten
+are held when both word registers are full behind a full skid register and a full north output register. A
+group write into the queue has priority over a drain read in the same cycle, and the read waits one cycle.
+
+Each result takes its ``north_index`` when it leaves its word register, from a count modulo ``RESULTS``
+that a clk reset sets to 0, and the index travels with the result through the skid register. Results leave
+the word registers in the order in which they are transferred, so the index of every result equals the
+number of results transferred before it since the reset, modulo ``RESULTS``.
 
 While ``north_ready`` is high the drain moves one result per cycle and the pass writes four results every
 32 reads, so the queue never stalls the pass.
@@ -462,7 +470,7 @@ strobe finds ``half_busy[h]`` already clear, with a margin of 16,384 - 12,353 = 
 does not write half h until its first dump, another 256 cycles later.
 
 The last group of frame N is written into the queue 14 cycles after its last read, and its four results
-leave north about 20 cycles after that read. The sustained rate is therefore one frame of results per
+leave north about 19 cycles after that read. The sustained rate is therefore one frame of results per
 8,192 cycles. The workload run measures this as ``frame_cycles``, the mean number of cycles per frame of
 delivered results, which must not exceed 8,192.
 
@@ -540,8 +548,11 @@ Each domain has its own reset input, synchroniser and reset state. ``rwc_reset_s
 and releases through two flops, so ``clk_rst_n`` rises at the second clk edge after ``rst_n`` is released,
 and ``aclk_rst_n`` at the second aclk edge after ``aresetn``. Every other register uses the synchronised
 reset synchronously, because ASAP7 scan flops have no asynchronous reset. Datapath registers qualified by a
-valid have no reset. Every clock gate is open while its domain's reset is asserted, so the synchronous resets
-take effect behind it.
+valid have no reset, except ``north_index``, which is reset to 0 so that the port never shows an unknown or
+stale index. The reset of ``north_valid``, ``north_index`` and the valid flag of the skid register takes
+priority over the load enable that ``north_ready`` drives. A result that waits on the north port when a clk
+reset starts is therefore dropped at the first edge of the reset, even with ``north_ready`` low. Every clock
+gate is open while its domain's reset is asserted, so the synchronous resets take effect behind it.
 
 .. list-table::
    :header-rows: 1
@@ -558,11 +569,11 @@ take effect behind it.
    * - Frame control
      - IDLE, ``store_half`` 0, ``half_busy`` 0
      - unaffected
-   * - Pass, lanes, queue, skid
+   * - Pass, lanes, queue, skid register
      - emptied, results in flight are lost
      - unaffected
    * - North port
-     - ``north_valid`` 0, ``north_index`` restarts at 0
+     - ``north_valid`` and ``north_index`` 0 from the first edge of the reset, the index count restarts at 0
      - unaffected
    * - STATUS, DROPS
      - 0
@@ -858,8 +869,9 @@ tree between neighbours. The minimum external delay is 0 on both, so each block 
 neighbour. The flat timing of the two-instance pair at SS and FF checks the boundary.
 
 North. The specification gives 550 ps of external delay, which leaves 450 ps inside the block.
-``north_ready`` has no port register. It drives the enable of the north output register
-and the skid register directly, and its 450 ps covers that enable tree.
+``north_ready`` has no port register. It drives only the load enable of the north output
+register and the clear of the skid register's valid flag, and its 450 ps covers that enable tree. The skid
+register's data and the index count load on a push, which does not depend on ``north_ready``.
 
 AXI4-Lite. The specification gives 900 ps of external delay on the 2,000 ps aclk period, which leaves
 1,100 ps inside the block.

@@ -32,9 +32,9 @@ which they completed. A clk reset keeps only the results already transferred.
 The model does not simulate the pipeline. Where the outcome depends on when a pass ends, it estimates the
 schedule: ``frame_done`` 12 cycles after the last sample, 128 × BINS issue cycles (4,096 at ``LAGS`` = 48),
 (``LAGS`` + 15) / 16 stall cycles per dump of the next frame (three at 48), queue credit for 256 groups, and
-16 cycles of pipeline. The pass ends, and PASS_BUSY falls, when it issues its last read, however many of its
-results are still waiting for the north port. We require every such decision to be at least 300 cycles away
-from its estimate:
+14 cycles from the last read of a group to its queue write and 19 to its first result on north. The pass
+ends, and PASS_BUSY falls, when it issues its last read, however many of its results are still waiting for
+the north port. We require every such decision to be at least 300 cycles away from its estimate:
 
 - the overrun check at every frame strobe against ``frame_done`` and the pass end of that half,
 - PASS_BUSY in every STATUS read,
@@ -46,10 +46,10 @@ strobe. The generator stops with ``TimingHazard`` when a test breaks one of thes
 for any pipeline that keeps within the margins.
 
 Queue credit is counted exactly, in groups. A group takes an entry when its first read issues, and the entry
-comes back when the drain reads it. The drain reads an entry as soon as no more than seven earlier results
-wait in its two word registers, the skid register and the north output register. The specification does not
-state this depth. The model takes it from the drain as built, and the backpressure run, which ends a pass on
-the last credit, depends on it.
+comes back when the drain reads it. The drain reads an entry as soon as no more than six earlier results
+wait, four in a word register, one in the skid register and one in the north output register, as the
+specification states under Queue credit. The backpressure run, which ends a pass on the last credit,
+depends on this depth.
 
 
 Vectors
@@ -58,7 +58,7 @@ Vectors
 ``model/gen_cases.py`` builds the stimulus of every run, runs the model over it and writes
 ``tests/cases/<run>/``. The files are read by ``$readmemh``. Each starts with a comment line that names the
 generator, and each ends with an all-ones word that the testbench checks against the counts in
-``config.hex``. All runs together take about 190 KB.
+``config.hex``. All runs together take about 200 KB.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,8 @@ generator, and each ends with an all-ones word that the testbench checks against
      - AXI operations: issue aclk edge, address, data, strobes, channel skew, response-ready delay, expected
        response and read data with mask, exact-timing, reset-cut and queued flags
    * - ``ready.hex``
-     - ``north_ready`` rules: low, high or random from a given cycle or after a given number of transfers
+     - ``north_ready`` rules: low, high, random or toggling (high at odd clk edges) from a given cycle or
+       after a given number of transfers
    * - ``reset.hex``
      - ``rst_n`` and ``aresetn`` levels from given cycles
    * - ``results.hex``
@@ -113,7 +114,8 @@ selects the vectors. The testbench does not override ``LAGS`` and prints the val
      - every transfer (``north_valid`` and ``north_ready`` at a rising edge) equals the next expected
        {index, I, Q}, none is missing at the end and none follows in 64 quiet cycles
    * - north protocol
-     - valid and data hold until transferred, ``north_valid`` is 0 after every edge that the clk reset saw
+     - valid and data hold until transferred, ``north_valid`` and ``north_index`` are 0 after every edge that
+       the clk reset saw
    * - pass-through
      - from edge 3 on, all 25 east signals equal the west values driven one edge earlier at the register,
        that is two cycles at the pins, and ``east_valid`` is masked by a two-flop model of the clk reset
@@ -165,7 +167,7 @@ bench check, at ``LAGS`` = 48.
      - 37,859
      - 1.4
    * - backpressure
-     - Five frames back to back, with ``north_ready`` low after 503 transfers. The drain then holds exactly
+     - Five frames back to back, with ``north_ready`` low after 504 transfers. The drain then holds exactly
        the entries that the third pass needs, so that pass ends on the last queue credit and STATUS shows
        PASS_BUSY at 0 with the queue full. The fourth pass stops on credit at its first group, and the fifth
        frame is stored in the half that the third pass left. Two frames and 65,543 single strobes are then
@@ -229,14 +231,25 @@ bench check, at ``LAGS`` = 48.
      - DR-3, DR-5
      - 32,515
      - 0.9
+   * - north_port
+     - ``north_ready`` toggles every cycle from the start. In the first pass it is held low for 600 cycles and
+       then toggles again, so the backlog drains with the skid register filling at every low edge and
+       emptying at every high one. In the second pass it falls after 200 results, and about 1,000 cycles later
+       ``rst_n`` alone is asserted with the north output and skid registers full. ``north_ready`` is high
+       from the release on, and the next frame must deliver index 0 first.
+     - F-1, F-2, toggling ``north_ready``
+     - 35,467
+     - 1.0
 
-The nine runs take about 11 s of CPU time together. Every run also checks the pass-through and every result
+The ten runs take about 12 s of CPU time together. Every run also checks the pass-through and every result
 index at the chosen ``LAGS`` (DR-12).
 
 Each check was seen to fail once: a flipped result bit, a missing expected result, a changed stimulus hash, a
 wrong read value, a wrong response code, a commit moved by one aclk edge, a ``rst_n`` release one edge early
 and one edge late, a pass-through of three cycles in place of two, an address or read ready raised while its
-holder was full, and a group that stops on queue credit after its first read.
+holder was full, a group that stops on queue credit after its first read, a reset of ``north_valid``,
+``north_index`` and the skid register placed behind the ``north_ready`` enable (north_port and reset_clk fail,
+north_port with a stale result delivered), and ``north_index`` left out of the reset.
 
 
 Abutted pair
@@ -352,12 +365,12 @@ fails.
 The four-state reset simulation runs the RTL in Icarus with the SRAM models of ``sim/`` and a model of
 ``ICGx1_ASAP7_75t_R`` (a low-phase latch and an AND, ``tests/reset/icg_model.sv``). Every input is driven
 to a known value. Both resets are held for eight clk cycles with both clocks running and released
-together, and from the release on, for 415 clk cycles, ``east_valid``, ``north_valid``, the four AXI ready
-and valid outputs, ``axi_bresp`` and ``axi_rresp`` must be 0 or 1 at every falling clk edge. INFO is read
-once and must return ``LAGS`` and ``BINS`` with OKAY. The ready inputs stay low, except ``axi_rready``
-during that read, because a handshake would clear a valid register that lacks its reset. Icarus takes an
-unknown ``if`` condition as false, so the simulation finds registers that keep an unknown value, not every
-unknown that a gate-level simulation would show.
+together, and from the release on, for 415 clk cycles, ``east_valid``, ``north_valid``, ``north_index``, the
+four AXI ready and valid outputs, ``axi_bresp`` and ``axi_rresp`` must be 0 or 1 at every falling clk edge.
+INFO is read once and must return ``LAGS`` and ``BINS`` with OKAY. The ready inputs stay low, except
+``axi_rready`` during that read, because a handshake would clear a valid register that lacks its reset.
+Icarus takes an unknown ``if`` condition as false, so the simulation finds registers that keep an unknown
+value, not every unknown that a gate-level simulation would show.
 
 The SLVT share counts standard cells by their suffix (``_R``, ``_L``, ``_SL``, ``_SRAM``). The cell names
 and pins come from the kit's LEF files in ``$FLOW_HOME/platforms/asap7/lef``. The six macros and the tap and
@@ -377,8 +390,12 @@ the clk reset, so its path may pass AND and OR type gates whose other inputs dep
      - Input
      - Result
    * - four-state reset
-     - RTL, ``LAGS`` = 48
-     - pass, no unknown in 415 cycles, INFO reads 0x00002030 with OKAY
+     - RTL of commit 22a108b, with the one-entry skid register, ``LAGS`` = 48
+     - fail, Icarus does not elaborate ``rwc_result_queue.sv``, which used ``skid_valid`` before its
+       declaration (Verilator and the synthesis front end accept it)
+   * - four-state reset
+     - the RTL with that declaration moved ahead of its first use, ``LAGS`` = 48
+     - pass, no unknown in 415 cycles, ``north_index`` included, INFO reads 0x00002030 with OKAY
    * - SLVT share
      - ``make synth`` at commit 85c1acd
      - pass, 13,464 of 74,952 cells (18.0%), RVT 66.0%, LVT 16.0%, no SRAM cells
@@ -393,8 +410,8 @@ the clk reset, so its path may pass AND and OR type gates whose other inputs dep
      - pass, as above, through the swapped scan flops
 
 Each check was seen to fail on the bad input in its folder under ``tests/cases/``, and ``run.sh`` there
-repeats it. The reset case removes the reset of ``skid_count`` in a copy of ``rwc_result_queue.sv`` under
-``build/``, and ``north_valid`` is then unknown from the third cycle after the release. The SLVT case is a
+repeats it. The reset case removes the reset of ``north_index`` in a copy of ``rwc_result_queue.sv`` under
+``build/``, and ``north_index`` is then unknown in the first two cycles after the release. The SLVT case is a
 ten-cell netlist with 40% SLVT, and a second one holds a cell that is not in the kit. The pass-through case
 is a small netlist in which ``west_q[5]`` passes a third register.
 

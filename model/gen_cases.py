@@ -815,6 +815,46 @@ def run_reset_aclk(lags, rng):
     return case
 
 
+def run_north_port(lags, rng):
+    case = Case("north_port", lags, 0x3B9ACA07, 0x6C078965)
+    results = rwc.HYPOTHESES * (lags - 16)
+    a = power_up(case)
+    case.ready_at(0, 3)
+    case.program(a, random_settings(rng))
+    case.idle_until(500)
+    case.outside(100)
+    s0, _ = case.frame()
+    s1, _ = case.frame()
+
+    # A backlog in the first pass is drained with north_ready toggling, so that the skid
+    # register fills at every low edge and empties at every high one.
+    pass0 = s0 + FRAME + 12
+    case.ready_at(pass0 + 1000, 0)
+    case.ready_at(pass0 + 1600, 3)
+
+    # rst_n alone about 1,000 cycles after north_ready falls in the second pass, with the
+    # north and skid registers full, and north_ready high from the release on
+    case.ready_after(results + 200, 0)
+    reset_at = s1 + FRAME + 12 + 2600
+    case.idle_until(reset_at)
+    case.read(reset_at // 2 - 150, STATUS)
+    case.reset(reset_at, rst_n=0)
+    case.idle(20)
+    release = case.now
+    case.reset(release, rst_n=1)
+    case.ready_at(release, 1)
+    case.read(release // 2 + 10, STATUS)
+    a = case.program(release // 2 + 20, random_settings(rng))
+    case.idle_until(2 * a + 200)
+    s2, _ = case.frame()
+    case.idle(100)
+    case.read(case.now // 2 + 3500, STATUS)
+    case.read(case.now // 2 + 3504, DROPS)
+    case.notes.append("frames at %d %d %d, north_ready low from %d to %d, rst_n from %d to %d"
+                      % (s0, s1, s2, pass0 + 1000, pass0 + 1600, reset_at, release))
+    return case
+
+
 # PAIR RUNS
 # The pair's west instance gets the stream at the pair's west pins, and the east instance the
 # same stream two cycles later. Each gets its own settings, AXI traffic and north_ready.
@@ -1040,6 +1080,7 @@ def main():
         ("pair_framing", lambda rng: run_pair_framing(args.lags, rng)),
         ("pair_offsets", lambda rng: run_pair_offsets(args.lags, rng)),
         ("pair_queue", lambda rng: run_pair_queue(args.lags, rng)),
+        ("north_port", lambda rng: run_north_port(args.lags, rng)),
     ]
     for number, (name, build) in enumerate(builders):
         if args.only and name not in args.only:

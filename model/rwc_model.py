@@ -16,12 +16,13 @@ MARGIN = 300
 STREAM_MARGIN = 16
 FRAME_DONE_LATENCY = 12
 DUMP_LATENCY = 4
-PIPELINE_DEPTH = 16
+QUEUE_LATENCY = 14                      # last read of a group to its queue write
+NORTH_LATENCY = 19                      # last read of a group to its first result on north
 
-# The drain reads a queue entry, and so returns its credit, once no more than seven
-# earlier results wait in its two word registers, the skid and the north register.
-# A pass that meets the credit limit stops at an exact group, not at an estimate.
-DRAIN_AHEAD = 7
+# The drain reads a queue entry, and so returns its credit, once no more than six earlier
+# results wait: four in a word register, one in the skid register and one in the north
+# register. A pass that meets the credit limit stops at an exact group, not at an estimate.
+DRAIN_AHEAD = 6
 
 
 class TimingHazard(Exception):
@@ -312,7 +313,8 @@ class Model:
     stim keys: cycles; valid and data (i, q, chip, seg, frame codes) per cycle; rst_n and
     aresetn pin levels per cycle; writes [(edge, addr, data, strb, uncertainty)] at the
     clk edge that performs them; reads [(edge, addr, uncertainty)]; ready rules
-    [(kind, trigger, mode)] and ready_random per cycle, for the north estimate only.
+    [(kind, trigger, mode)] and ready_random per cycle, for the north estimate only. Modes
+    are 0 low, 1 high, 2 random and 3 high at odd clk edges.
     """
 
     def __init__(self, lags=64):
@@ -401,7 +403,7 @@ class Model:
                     ready_rules.pop(0)
                 else:
                     break
-            ready = ready_mode == 1 or (ready_mode == 2 and stim["ready_random"][t])
+            ready = ready_mode == 1 or (ready_mode == 2 and stim["ready_random"][t]) or (ready_mode == 3 and t % 2)
             if self.clk_reset[t] and ready and self.north and self.north[0] <= t:
                 self.north.pop(0)
                 self.transfers += 1
@@ -627,8 +629,8 @@ class Model:
         if self.group_timer < SEGMENTS:
             return
         self.group_timer = 0
-        self.queue_entries[-1][1] = t + PIPELINE_DEPTH
-        self.north.extend([t + PIPELINE_DEPTH] * 4)
+        self.queue_entries[-1][1] = t + QUEUE_LATENCY
+        self.north.extend([t + NORTH_LATENCY] * 4)
         self.issued_groups += 1
         if self.issued_groups == HYPOTHESES * self.groups:
             self.running.pass_end = t

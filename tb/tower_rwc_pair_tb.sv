@@ -624,6 +624,8 @@ module tower_rwc_pair_tb;
 
   task automatic check_north(input int unit);
     if (clk_reset_before[0] == 1'b0 && north_valid[unit] !== 1'b0) fail($sformatf("rwc%0d north_valid high in reset", unit));
+    if (clk_reset_before[0] == 1'b0 && north_index[10*unit +: 10] !== 10'd0)
+      fail($sformatf("rwc%0d north_index %0d in reset", unit, north_index[10*unit +: 10]));
     if (held_valid[unit] && clk_reset_before[0]) begin
       if (north_valid[unit] !== 1'b1) fail($sformatf("rwc%0d north_valid dropped before the transfer", unit));
       else if (north_word(unit) !== held_data[unit]) fail($sformatf("rwc%0d north data changed before the transfer", unit));
@@ -646,7 +648,8 @@ module tower_rwc_pair_tb;
       end
     end
     ready_lfsr[unit] = xorshift(ready_lfsr[unit]);
-    ready = ready_mode[unit] == 2'd1 || (ready_mode[unit] == 2'd2 && ready_lfsr[unit][1:0] != 2'd0);
+    ready = ready_mode[unit] == 2'd1 || (ready_mode[unit] == 2'd2 && ready_lfsr[unit][1:0] != 2'd0) ||
+            (ready_mode[unit] == 2'd3 && (edge_count + 1) % 2 == 1);
     north_ready[unit] = ready;
 
     held_valid[unit] = 1'b0;

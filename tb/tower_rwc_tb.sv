@@ -561,6 +561,7 @@ module tower_rwc_tb;
     logic [41:0] data;
     data = {north_index, north_i, north_q};
     if (clk_reset_before[0] == 1'b0 && north_valid !== 1'b0) fail("north_valid high in reset");
+    if (clk_reset_before[0] == 1'b0 && north_index !== 10'd0) fail($sformatf("north_index %0d in reset", north_index));
     if (held_valid && clk_reset_before[0]) begin
       if (north_valid !== 1'b1) fail("north_valid dropped before the transfer");
       else if (data !== held_data) fail("north data changed before the transfer");
@@ -582,7 +583,8 @@ module tower_rwc_tb;
       end
     end
     ready_lfsr = xorshift(ready_lfsr);
-    ready = ready_mode == 2'd1 || (ready_mode == 2'd2 && ready_lfsr[1:0] != 2'd0);
+    ready = ready_mode == 2'd1 || (ready_mode == 2'd2 && ready_lfsr[1:0] != 2'd0) ||
+            (ready_mode == 2'd3 && (edge_count + 1) % 2 == 1);
     north_ready = ready;
 
     held_valid = 1'b0;

@@ -110,7 +110,7 @@ module reset_xcheck_tb;
     end
   end
 
-  // CONTROL OUTPUTS
+  // CONTROL OUTPUTS AND NORTH INDEX
   logic [10:0] control;
   int          cycle = 0;
   int          errors = 0;
@@ -133,6 +133,9 @@ module reset_xcheck_tb;
       report($sformatf("east_valid %b north_valid %b awready %b wready %b bvalid %b arready %b rvalid %b bresp %b rresp %b",
                        east_valid, north_valid, axi_awready, axi_wready, axi_bvalid, axi_arready,
                        axi_rvalid, axi_bresp, axi_rresp));
+    end
+    if (checking && $isunknown(north_index)) begin
+      report($sformatf("north_index %b", north_index));
     end
   end
 

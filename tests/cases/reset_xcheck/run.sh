@@ -12,16 +12,16 @@ if ! WORK=$work/good tools/reset_xcheck.sh > $work/good.log 2>&1; then
 fi
 
 cp rtl/*.sv $work/rtl/
-if ! patch -s -d $work -p1 < tests/cases/reset_xcheck/skid_count_reset.patch; then
+if ! patch -s -d $work -p1 < tests/cases/reset_xcheck/north_index_reset.patch; then
   echo "reset xcheck case: the patch does not apply to the RTL"
   exit 1
 fi
 if WORK=$work/broken tools/reset_xcheck.sh $work/rtl > $work/broken.log 2>&1; then
-  echo "reset xcheck case: the check passes with skid_count left out of the reset"
+  echo "reset xcheck case: the check passes with north_index left out of the reset"
   exit 1
 fi
 
 head -4 $work/broken.log
 tail -1 $work/broken.log
 tail -1 $work/good.log
-echo "reset xcheck case: the RTL passes and the copy without the skid_count reset fails"
+echo "reset xcheck case: the RTL passes and the copy without the north_index reset fails"
