@@ -102,8 +102,13 @@ pair-test:
 early: $(STAMPS)/gplace.done
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
+# The case damages copies of the placed database (a macro, a pin, the die width) and each must fail.
+floorplan_case_env = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y,\
+	$(name)=$(call flow_value,$(name))) RESULTS_DIR=$(RESULTS) WORK=build/floorplan_case
+
 check-floorplan: $(STAMPS)/gplace.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(floorplan_case_env) tests/cases/floorplan/run.sh $(RESULTS)/3_3_place_gp.odb
 
 # Own checks of the targets that sign-off does not measure, each followed by its bad input.
 own-checks: $(STAMPS)/synth.done
