@@ -25,7 +25,7 @@ pair_stage_settings = awk '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } $(1)' $(
 
 pair_synth_inputs       = $(PAIR_VERILOG_FILES) $(PAIR_SDC_FILE) constraints/$(PAIR_DESIGN).sdc $(PAIR_VIEW_FILES)
 pair_synth_settings     = $(call pair_stage_settings,section !~ /^(FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$$/)
-pair_floorplan_inputs   = $(PAIR_DIR)/floorplan.tcl $(PAIR_DIR)/pins.tcl $(PAIR_DIR)/pdn.tcl
+pair_floorplan_inputs   = $(PAIR_DIR)/floorplan.tcl $(PAIR_DIR)/pins.tcl $(PAIR_DIR)/pdn.tcl $(PAIR_DIR)/pdn_unblock.tcl
 pair_floorplan_settings = $(call pair_stage_settings,section == "FLOORPLAN")
 pair_place_inputs       = $(PAIR_DIR)/port_buffers.tcl
 pair_place_settings     = $(call pair_stage_settings,section == "PLACEMENT")

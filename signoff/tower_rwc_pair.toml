@@ -2,14 +2,16 @@ include = "signoff/tower_rwc_pair.limits.toml"
 design = "designs/tower_rwc_pair.json"
 patience = 4
 
-# The block's hand-off views. Another set can stand in with -D views=FOLDER.
+# The block's hand-off views and the pair's flow folder. Others can stand in with -D views=FOLDER
+# and -D work=FOLDER, as PAIR_VIEWS and PAIR_WORK_HOME do for make.
 [vars]
 views = "build/tower_rwc/views"
+work = "build/tower_rwc_pair"
 
 [files]
-synth = "build/tower_rwc_pair/results/asap7/tower_rwc_pair/base/1_2_yosys.v"
-odb = "build/tower_rwc_pair/results/asap7/tower_rwc_pair/base/6_final.odb"
-gds = "build/tower_rwc_pair/results/asap7/tower_rwc_pair/base/6_final.gds"
+synth = "$work/results/asap7/tower_rwc_pair/base/1_2_yosys.v"
+odb = "$work/results/asap7/tower_rwc_pair/base/6_final.odb"
+gds = "$work/results/asap7/tower_rwc_pair/base/6_final.gds"
 
 [[macro]]
 name = "tower_rwc"

@@ -29,14 +29,18 @@ export ASAP7_USE_VT    = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # FLOORPLAN
-# The two instances abut in a row between two bands of 32 rows for the port buffers and the shared
-# nets. The band height is a multiple of the rows and of the M4 to M8 track pitches, so that the
-# stream pins of both instances stay on the tracks of the pair. The die follows the block abstract.
+# The two instances abut in a row between two bands of 32 rows for the result, AXI4-Lite, clock,
+# reset and scan buffers, and between two strips of 32 sites for the stream buffers. The band height
+# is a multiple of the rows and of the M4 to M8 track pitches, and the strip width a multiple of the
+# site and of the M1 to M7 vertical pitches (1.728 um), so that the pins of both instances stay on
+# the tracks of the pair. The die follows the block abstract.
 BLOCK_SIZE            := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BLOCK_LEF) 2>/dev/null)
 BAND_HEIGHT            = 8.64
-PAIR_WIDTH            := $(shell echo $(BLOCK_SIZE) | awk '{ printf "%.3f", 2 * $$1 }')
+STRIP_WIDTH            = 1.728
+PAIR_WIDTH            := $(shell echo $(BLOCK_SIZE) | awk '{ printf "%.3f", 2 * $$1 + 2 * $(STRIP_WIDTH) }')
 PAIR_HEIGHT           := $(shell echo $(BLOCK_SIZE) | awk '{ printf "%.3f", $$2 + 2 * $(BAND_HEIGHT) }')
 export BAND_HEIGHT
+export STRIP_WIDTH
 export DIE_AREA        = 0 0 $(PAIR_WIDTH) $(PAIR_HEIGHT)
 
 # The rows stop two rows short of the south and north edges, so that the rails and the band
@@ -47,8 +51,10 @@ export CORE_AREA       = 0 0.54 $(PAIR_WIDTH) $(CORE_TOP)
 export POST_FLOORPLAN_TCL = $(PAIR_DIR)/floorplan.tcl
 export IO_CONSTRAINTS  = $(PAIR_DIR)/pins.tcl
 export PDN_TCL         = $(PAIR_DIR)/pdn.tcl
+export POST_PDN_TCL    = $(PAIR_DIR)/pdn_unblock.tcl
 
-# Rows and band straps end two rows short of the instances, clear of their M5 pins.
+# Rows and band straps end two rows short of the instances, clear of their M5 pins. Strip rows
+# run up to the instances' west and east edges.
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
@@ -64,9 +70,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PAIR_DIR)/port_buffers.tcl
 # CLOCK TREE
 # The pair has no register that at_mean_arrival could measure, so its port budgets count from the
 # clock ports, while the instance registers are clocked later by the block's own insertion delay.
-# Input hold and output setup therefore read that much worse than in flat timing, and repair
-# cannot mend either: the stream nets take no buffer, and hold buffers on the other inputs would
-# add delay that the flat pair does not need. Timing repair is left out.
+# Input hold and output setup therefore read that much worse than in flat timing. Repair would add
+# hold buffers and upsize output paths for misses that the flat pair does not have, so timing
+# repair is left out.
 export PRE_CTS_TCL     = $(PAIR_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -16,11 +16,22 @@ proc pin_centre {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# INSTANCE OUTLINE
+# The west and east edges of the two instances, with the port strips between them and the die edges.
+set instances {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend instances $inst
+  }
+}
+set row_west [lindex [lsort -integer [lmap inst $instances {[$inst getBBox] xMin}]] 0]
+set row_east [lindex [lsort -integer [lmap inst $instances {[$inst getBBox] xMax}]] end]
+
 # PORTS BY THE PINS THEY SERVE
-# Every port lies on the edge next to the instance pins of its net. Stream ports take the height
-# and layer of their pin on the west or east edge, so they meet it exactly. Result, AXI4-Lite and
-# scan ports stand straight below or above their pin, and a port shared by both instances stands
-# midway between its two pins.
+# Every port lies on the die edge next to the instance pins of its net. Stream ports take the
+# height, layer and size of their pin on the west or east edge of the row, across the strip from
+# it. Result, AXI4-Lite and scan ports stand straight below or above their pin, and a port shared
+# by both instances stands midway between its two pins.
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -47,9 +58,9 @@ foreach bterm [$block getBTerms] {
 
   set inst_box [[[lindex $pins 0] getInst] getBBox]
   set pin_box [[lindex $pins 0] getBBox]
-  if {[$pin_box xMin] == [$die xMin]} {
+  if {[$pin_box xMin] == $row_west} {
     set location [list $die_x0 $y]
-  } elseif {[$pin_box xMax] == [$die xMax]} {
+  } elseif {[$pin_box xMax] == $row_east} {
     set location [list $die_x1 $y]
   } elseif {[$pin_box yMin] == [$inst_box yMin]} {
     set location [list $x $die_y0]
@@ -63,9 +74,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # ABUTTED NETS
-# A stream port and its instance pin overlap, as do the pins at the seam, so a buffer on any of
-# these nets would short its two halves. Repair leaves them alone.
+# At the seam the pins of the two instances overlap, so a buffer on any of these nets would short
+# its two halves. Repair leaves them alone.
+set seam_nets 0
 foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
   set edges 0
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -78,20 +93,25 @@ foreach net [$block getNets] {
   }
   if {$edges > 0} {
     $net setDoNotTouch 1
+    incr seam_nets
   }
 }
+puts "PINS: $seam_nets nets join the instances at the seam."
 
-# The stream ports must lie on their pins, or the pins snapped away from the block tracks.
+# Each stream port must stand level with its pin on the same layer, or the pins snapped away
+# from the block tracks.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {west_*} $name] && ![string match {east_*} $name]} {
     continue
   }
-  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set bpin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set port_layer [[$bpin_box getTechLayer] getName]
   foreach iterm [[$bterm getNet] getITerms] {
     set pin_box [$iterm getBBox]
-    if {[$port_box yMin] != [$pin_box yMin] || [$port_box yMax] != [$pin_box yMax]} {
-      utl::error FLW 7403 "Port $name spans [$port_box yMin] to [$port_box yMax] but its pin [$pin_box yMin] to [$pin_box yMax]."
+    if {[$bpin_box yMin] != [$pin_box yMin] || [$bpin_box yMax] != [$pin_box yMax]
+        || $port_layer ne [pin_layer $iterm]} {
+      utl::error FLW 7403 "Port $name spans [$bpin_box yMin] to [$bpin_box yMax] on $port_layer but its pin [$pin_box yMin] to [$pin_box yMax] on [pin_layer $iterm]."
     }
   }
 }

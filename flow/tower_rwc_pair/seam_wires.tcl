@@ -1,20 +1,15 @@
 # SEAM NETS
-# On the stream nets the port and the instance pin, or the pins of the two instances, overlap at
-# one height, so the router draws nothing there and the nets would count as unrouted. A net
-# between the instances gets a wire on the pin layer across both pins. A port net cannot take
-# one, because the extractor stops on a wire end inside both a port and an instance pin
-# (ODB-0420), so it is marked special and is connected by its overlapping pins alone.
+# On the seam nets the pins of the two instances overlap at one height, so the router draws
+# nothing there and the nets would count as unrouted. Each gets a wire on the pin layer across
+# both pins.
 set block [ord::get_db_block]
 set wired 0
-set special 0
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || [$net getWire] ne "NULL"} {
     continue
   }
   if {[llength [$net getBTerms]] > 0} {
-    $net setSpecial
-    incr special
-    continue
+    utl::error FLW 7502 "Port net [$net getName] has no wire."
   }
 
   set shapes {}
@@ -49,4 +44,4 @@ foreach net [$block getNets] {
   $encoder end
   incr wired
 }
-puts "SEAM: $wired nets between the instances wired, $special port nets joined by their pins."
+puts "SEAM: $wired nets between the instances wired."
