@@ -153,7 +153,7 @@ final-checks: $(STAMPS)/eco.done
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. Every step
 # runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-block final-checks own-checks check-views signoff-pair pair-timing
+SIGNOFF_STEPS = signoff-block final-checks own-checks check-views signoff-pair pair-timing pair-grid-ir
 
 signoff:
 	@failed=""; \
