@@ -169,6 +169,7 @@ signoff-pair: pair-final
 	signoff run signoff/tower_rwc_pair.toml --out build/signoff/tower_rwc_pair -j $(SIGNOFF_CORES)
 
 include mk/views.mk
+include mk/handoff.mk
 include mk/pair.mk
 
 # FEED POINTS

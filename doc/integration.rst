@@ -10,8 +10,9 @@ no channel between them. These notes give what the SoC needs to place, clock, fe
 Outline and abutment
 ====================
 
-The macro is a rectangle of 126.252 x 250.560 µm (31,633.7 µm²), fixed at RTL freeze. Its rows and power
-grid lie inside a core inset by 1.08 µm on every side. Every signal pin sits on the die edge.
+The macro is a rectangle about twice as tall as wide. In run ``eco-signoff`` it was 126.252 x 250.560 µm
+(31,633.7 µm²), with its rows and power grid inside a core inset by 1.08 µm on every side. Every signal pin
+sits on the die edge. The pitches and arrangement below are those of run ``eco-signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +39,11 @@ grid lie inside a core inset by 1.08 µm on every side. Every signal pin sits on
      - clocks and resets at the centre at 0.768 µm pitch, the write channels and scan inputs west of
        them, the read channels and scan outputs east
 
-Copies in a row abut in R0 at a pitch of 126.252 µm. ``east_*`` of one copy then meets ``west_*`` of the
-next pin to pin, and the two pins of each field overlap on the seam, so no route is needed between
-them. The first copy of a row takes its stream from the SoC at its west pins, and the last copy's east
-pins are left open. ``pins.csv`` of the views lists every pin with its edge, layer and centre.
+Copies in a row abut in R0 at a pitch of one die width (126.252 µm in run ``eco-signoff``). ``east_*`` of
+one copy then meets ``west_*`` of the next pin to pin, and the two pins of each field overlap on the seam,
+so no route is needed between them. The first copy of a row takes its stream from the SoC at its west
+pins, and the last copy's east pins are left open. ``tower_rwc_pins.csv`` of the views lists every pin
+(below).
 
 The block uses M1 to M7 for signals and nothing above M7. M8 and M9 belong to the SoC's grid, which may
 run over the whole macro.
@@ -68,8 +70,8 @@ behind it is in reset.
 Power
 =====
 
-The macro's supply pins are its M7 straps, 0.288 µm wide, running the full height of the core from
-y = 1.071 to 249.489 µm:
+The macro's supply pins are its M7 straps, 0.288 µm wide, running the full height of the core. In run
+``eco-signoff`` they ran from y = 1.071 to 249.489 µm at:
 
 - VDD at x = 4.452 + 10.8 × i µm, for i = 0 to 11
 - VSS at x = 3.780 + 10.8 × i µm, for i = 0 to 11
@@ -77,9 +79,9 @@ y = 1.071 to 249.489 µm:
 The SoC's grid lands on them with M8 straps 1.6 µm wide at a pitch of 10.8 µm, which in the macro's
 coordinates lie at y = 7.8 + 10.8 × k µm (VDD) and y = 4.2 + 10.8 × k µm (VSS), for k = 0 to 22, and M9
 straps above them. Each crossing of a block strap with an SoC strap of its net takes a via array. These
-276 crossings a net are the feed points of the macro's sign-off (``signoff/tower_rwc_feed.toml``, written
-by ``make feed-points``). The static IR drop is shared as 1.5% inside the macro and 0.5% for the SoC's
-grid down to M7.
+crossings (276 a net in run ``eco-signoff``) are the feed points of the macro's sign-off
+(``signoff/tower_rwc_feed.toml``, written by ``make feed-points``). The static IR drop is shared as 1.5%
+inside the macro and 0.5% for the SoC's grid down to M7.
 
 The power of the macro counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two
 256x64 SRAMs, as the specification states.
@@ -88,7 +90,8 @@ The power of the macro counts 5 mW for each of its four 256x128 SRAMs and 3 mW f
 Views
 =====
 
-``make views`` writes the hand-off views from the routed database into ``build/tower_rwc/views/``.
+``make views`` writes the hand-off views from the routed database (``VIEW_ODB`` and ``VIEW_GDS``) into
+``build/tower_rwc/views/`` (``VIEWS``). The same set goes to the SoC through ``make handoff`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -100,26 +103,133 @@ Views
    * - ``tower_rwc.lef``
      - the abstract: pins, M7 supply straps, obstructions over M1 to M7
    * - ``tower_rwc_ss.lib``, ``tower_rwc_tt.lib``, ``tower_rwc_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written in a session with only its corner
-       loaded
+     - late timing models at SS (0.63 V, 100 C), TT and FF
+   * - ``tower_rwc_ss_early.lib``, ``tower_rwc_tt_early.lib``, ``tower_rwc_ff_early.lib``
+     - early timing models at the same corners
    * - ``tower_rwc.v``
-     - the netlist, without taps and fillers
+     - the netlist, without taps, fillers and decaps
    * - ``tower_rwc.spef``
-     - the routed parasitics
-   * - ``tower_rwc.sdc``
-     - the functional constraints with the port budgets resolved against the built tree
+     - the parasitics extracted from the routed database
+   * - ``tower_rwc_func.sdc``, ``tower_rwc_shift.sdc``
+     - the constraints of the functional and the scan shift mode, with the port budgets resolved
    * - ``tower_rwc_pins.csv``
      - the pin order
 
-The timing models are written from constraints without a driving cell on any port, because the model
-would otherwise count the driver in every arc and the SoC would count its own driver again. Every input
-gets a 20 ps transition instead. ``make check-views`` compares each port path of each model with the
-routed macro's extracted timing and fails on a difference of more than 10 ps. On the database of run
-``eco-signoff`` the worst of the 1,656 arcs of the three views differs by 3.4 ps (``axi_rdata[29]``
-clock-to-output at SS). A view holds one clock-to-output value for each arc, the late one, so the early
-clock-to-output of the routed macro is up to 30 ps below the view's (``north_valid`` at SS). A top that
-times hold with the views is optimistic by that much, and hold across the boundary is therefore checked
-flat.
+One OpenROAD session writes the abstract, the netlist, the SPEF and the pin order. Each mode's
+constraints are written in a session of their own at SS. Each corner's two timing models are written in
+a session with only that corner's Liberty loaded, because with several loaded every model takes the slow
+clock-to-output.
+
+
+Timing models
+=============
+
+We write the models with ``write_timing_model`` from ``constraints/views.sdc``, which reads the
+functional constraints without any driving cell. A driving cell would go into every arc of the model, and
+the SoC would then count its own driver again. Every input except the clocks gets a 20 ps transition
+instead. The models hold nominal timing. The SoC applies its own derates on top.
+
+``write_timing_model`` gives each input a setup value from the late data path and a hold value from the
+early one, but gives each output only one clock-to-output table, taken from the late arrival. The early
+arrival at an output runs lower, mostly because the kit's pin capacitances are smaller for min analysis.
+In run ``eco-signoff`` it was up to 31.0 ps lower at SS (``north_valid``), 21.8 ps at TT and 16.8 ps at FF
+(``axi_wready``). So each corner has two models:
+
+- ``tower_rwc_CORNER.lib``, the late model, as ``write_timing_model`` writes it,
+- ``tower_rwc_CORNER_early.lib``, the same model with every clock-to-output table moved, arc by arc and
+  for rise and fall apart, by the early minus the late arrival at the port's own load.
+
+Both carry the same setup, hold and clock tree values and the same pins. A timer reads the late model
+for max analysis and the early one for min analysis. In OpenSTA::
+
+   read_liberty -max tower_rwc_ss.lib
+   read_liberty -min tower_rwc_ss_early.lib
+
+A top that reads only the late model times hold against the late clock-to-output, which is optimistic by
+the difference above.
+
+``axi_bresp[0]`` and ``axi_rresp[0]`` are tied low inside the macro, because OKAY and SLVERR differ only
+in bit 1. Both models give these pins the function ``"0"`` and no timing arc. OpenSTA then holds them at
+0, carries the value into the logic they drive and does not list them as unconstrained endpoints, so no
+exception is needed for them at the top.
+
+
+Model accuracy
+==============
+
+``make check-views`` times the hand-off netlist with its SPEF in OpenSTA at SS, TT and FF, with the loads
+and input transitions of the models and without derates. It compares every arc of both models with the
+routed macro:
+
+- setup and hold of each input arc, in both models,
+- late clock-to-output of each output arc with the late model, and early clock-to-output with the early
+  model, read from each table at its first load at or above the port's load in
+  ``constraints/tower_rwc.sdc`` (5.76 fF for the stream, 11.52 fF for the rest).
+
+Every output must also be either timed in both models or a constant of the routed netlist that both
+models hold at its value. The check prints the worst difference of each kind at each corner and fails on
+any difference over 10 ps. An arc whose routed path passes an SRAM is marked as an estimate at SS and FF,
+because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh`` then damages the SS views
+(a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
+requires the check to fail on exactly those three items, and to fail without a SPEF.
+
+On the database of run ``eco-signoff`` the check gave, in ps, view minus routed macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Late clock-to-output
+     - Early clock-to-output
+   * - SS
+     - 0.0
+     - 0.0
+     - -3.4
+     - -3.4
+   * - TT
+     - 0.0
+     - 0.0
+     - -2.5
+     - -2.5
+   * - FF
+     - 0.0
+     - 0.0
+     - -2.0
+     - -2.0
+
+Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
+models. The worst clock-to-output at every corner is ``axi_rdata[29]`` rising, where both models read a
+few ps below the routed arrival. Setup and hold agree within 0.1 ps, because the model and the check time
+the same paths. No port path of the macro passes an SRAM, so none of these figures rests on the typical
+SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
+which loads the clock tree at every corner.
+
+
+Hand-off set
+============
+
+``make handoff HANDOFF_RUN=RUN`` writes the views above into ``build/handoff/`` (``HANDOFF``) from the
+signed-off database, with ``manifest.txt``. RUN is the run of ``runs/`` that made the database. The target
+writes every file again, and it fails when any file of the set is missing or empty. It does not run
+``make check-views``. The sessions' logs go to ``logs/`` in the same folder and are not part of the set.
+Nothing of the set is committed.
+
+``manifest.txt`` names the run, the commit (``git describe``, with ``-dirty`` when the checkout had changes),
+the database with its SHA-256 and the Liberty files of each corner. For every file it gives the size, the
+SHA-256, the run, the commit, the source and the command that wrote it.
+
+The constraints are written by ``write_sdc`` after the tree is built and the SPEF read. Each port budget
+then names the register that it counts from, the one nearest the mean clock arrival, by
+``-reference_pin``, so the SDC reads with the hand-off netlist and needs none of our scripts. The two
+modes may name different registers, because each mode's mean arrival is measured under its own case
+analysis.
+
+``tower_rwc_pins.csv`` has one row for every signal pin: name, edge, layer, offset and direction. The
+offset runs along the pin's edge from the die's south-west corner to the pin's centre, in µm. Every
+``west_*`` pin has the offset and layer of its ``east_*`` partner, which the floorplan check of
+``make final-checks`` holds on the routed database.
 
 
 Abutted pair
@@ -139,6 +249,7 @@ seam has +574.7 ps of setup slack at SS and +71.5 ps of hold slack at FF. Inside
 ``north_ready`` misses setup by 16.8 ps at SS once it passes the pair's port buffer, so the SoC should
 drive ``north_ready`` of each copy from a register close to its pin.
 
-Sign-off of the pair reads the block through its views, and its port budgets then count from the pair's
-clock ports rather than from the mean of the instances' registers, which the views do not show. Port
-slack there reads about 300 ps worse than flat, and the flat timing is the check that counts.
+Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
+port budgets then count from the pair's clock ports rather than from the mean of the instances'
+registers, which the views do not show. Port slack there reads about 300 ps worse than flat, and the
+flat timing is the check that counts.

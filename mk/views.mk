@@ -4,6 +4,7 @@ VIEW_ODB        ?= $(RESULTS)/6_final.odb
 VIEW_GDS        ?= $(RESULTS)/6_final.gds
 VIEW_THREADS    ?= 2
 VIEW_PARASITICS ?= extract
+VIEW_LOGS        = $(VIEWS)/logs
 
 # The flow's own lists, so that the three Vt flavours and the SRAM views come as the flow has them.
 flow_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -11,39 +12,53 @@ view_libs_ss = $(call flow_value,WC_NLDM_LIB_FILES) $(call flow_value,ADDITIONAL
 view_libs_tt = $(call flow_value,TC_NLDM_LIB_FILES) $(call flow_value,ADDITIONAL_LIBS)
 view_libs_ff = $(call flow_value,BC_NLDM_LIB_FILES) $(call flow_value,ADDITIONAL_LIBS)
 
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc _pins.csv .gds _ss.lib _tt.lib _ff.lib)
-VIEW_SDC   = constraints/func.sdc constraints/$(DESIGN).sdc constraints/views.sdc
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func shift
+VIEW_FILES   = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _pins.csv) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_early.lib)
+VIEW_SDC     = constraints/func.sdc constraints/$(DESIGN).sdc constraints/views.sdc
+view_session = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/write_views.tcl
+view_command = VIEW=$(1) ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(view_libs_$(2))" $(view_session)
+view_layout  = PARASITICS=$(VIEW_PARASITICS) RCX_RULES=$(call flow_value,RCX_RULES) $(call view_command,layout,ss)
 
 .PHONY: views check-views pair-timing pair-timing-SS pair-timing-FF
 views: $(VIEW_FILES)
 
-# The layout session writes the abstract, the netlist, the SPEF, the SDC and the pin order.
-$(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc _pins.csv) &: $(VIEW_ODB) tools/write_views.tcl $(VIEW_SDC)
-	@mkdir -p $(@D)
+# The layout session writes the abstract, the netlist, the SPEF and the pin order.
+$(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _pins.csv) &: $(VIEW_ODB) tools/write_views.tcl
+	@mkdir -p $(VIEW_LOGS)
 	@echo "views: layout views of $(VIEW_ODB)"
-	@VIEW=layout ODB=$(VIEW_ODB) VIEWS=$(VIEWS) PARASITICS=$(VIEW_PARASITICS) \
-	  RCX_RULES=$(call flow_value,RCX_RULES) LIB_FILES="$(view_libs_ss)" \
-	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/write_views.tcl \
-	  > $(VIEWS)/layout.log 2>&1 || { tail -20 $(VIEWS)/layout.log; exit 1; }
+	@$(view_layout) > $(VIEW_LOGS)/layout.log 2>&1 || { tail -20 $(VIEW_LOGS)/layout.log; exit 1; }
 
-# Each timing model is written in a session of its own with one corner loaded.
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEW_ODB) tools/write_views.tcl $(VIEW_SDC)
-	@echo "views: $* timing model of $(VIEW_ODB)"
-	@VIEW=$* ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(view_libs_$*)" \
-	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/write_views.tcl \
-	  > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+# Each mode's constraints are written in a session of their own, after the SPEF.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(VIEW_ODB) tools/write_views.tcl constraints/%.sdc constraints/$(DESIGN).sdc
+	@mkdir -p $(VIEW_LOGS)
+	@echo "views: $* constraints of $(VIEW_ODB)"
+	@$(call view_command,$*,ss) > $(VIEW_LOGS)/$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/$*.log; exit 1; }
 	@test -s $@
+
+# Each corner's late and early timing models are written in a session with that corner alone.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN).spef $(VIEW_ODB) tools/write_views.tcl $(VIEW_SDC)
+	@mkdir -p $(VIEW_LOGS)
+	@echo "views: $* timing models of $(VIEW_ODB)"
+	@$(call view_command,$*,$*) > $(VIEW_LOGS)/$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/$*.log; exit 1; }
+	@test -s $(VIEWS)/$(DESIGN)_$*.lib && test -s $(VIEWS)/$(DESIGN)_$*_early.lib
 
 $(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # VIEW ACCURACY
+# Both read each corner's Liberty as the flow lists it.
 check-views: views
 	@mkdir -p $(VIEWS)/check
-	tools/check_views.py --views $(VIEWS) --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
+	@echo "check-views: the models in $(VIEWS) against the routed netlist and SPEF"
+	@SS_LIB_FILES="$(view_libs_ss)" TT_LIB_FILES="$(view_libs_tt)" FF_LIB_FILES="$(view_libs_ff)" \
+	  tools/check_views.py --views $(VIEWS) --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
 	  --work $(VIEWS)/check --threads $(VIEW_THREADS) 2>&1 | tee $(VIEWS)/check/check_views.log
-	VIEWS=$(VIEWS) WORK=$(VIEWS)/check_case tests/cases/views/run.sh
+	@echo "check-views: damaged SS models"
+	@SS_LIB_FILES="$(view_libs_ss)" VIEWS=$(VIEWS) WORK=$(VIEWS)/check_case tests/cases/views/run.sh
 
 # PAIR TIMING
 # The flat pair reads the sign-off run folders of both levels, with each corner's SPEF unless

@@ -6,6 +6,58 @@ proc require {name} {
   return $::env($name)
 }
 
+# A copy of the written model under another library name, with each constant output given its
+# function and, where shifts are given, each clock-to-output table moved by its shift in ps.
+proc copy_model {source target library constants shifts} {
+  set input [open $source]
+  set output [open $target w]
+  set pin ""
+  set clock ""
+  set type ""
+  set table ""
+  set done {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group name]} {
+      set pin [expr {$group eq "pin" ? $name : ""}]
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set clock ""
+      set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> clock
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*(\w+)\(\w*\) \{} $line -> table
+
+    if {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[llength $shifts] && $type eq "rising_edge" && $table in {cell_rise cell_fall}
+              && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set key [list $pin $clock [string range $table 5 end]]
+      if {![dict exists $shifts $key]} {
+        puts "FAIL no early arrival for $key"
+        exit 1
+      }
+      set shift [dict get $shifts $key]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
+      dict set done $key 1
+    }
+    puts $output $line
+
+    if {$pin ne "" && [dict exists $constants $pin] && [regexp {^\s*direction : output;} $line]} {
+      puts $output "      function : \"[dict get $constants $pin]\";"
+      dict set done $pin 1
+    }
+  }
+  close $input
+  close $output
+  foreach key [concat [dict keys $constants] [dict keys $shifts]] {
+    if {![dict exists $done $key]} {
+      puts "FAIL $key is not in the written model"
+      exit 1
+    }
+  }
+}
+
 # LIBRARIES AND DATABASE
 set odb [require ODB]
 set views [require VIEWS]
@@ -61,17 +113,9 @@ if {$view eq "layout"} {
     puts "FAIL PARASITICS must be extract or placement, not $parasitics"
     exit 2
   }
-  read_spef $views/$design.spef
-
-  # CONSTRAINTS
-  # The hand-off SDC is the functional mode with its port budgets resolved against the built tree.
-  set ::clock_tree_built 1
-  source constraints/func.sdc
-  source constraints/tower_rwc.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/$design.sdc
 
   # PIN ORDER
+  # The offset runs along the pin's edge from the die's south-west corner to the pin's centre.
   set die [$block getDieArea]
   set rows {}
   foreach bterm [$block getBTerms] {
@@ -84,48 +128,106 @@ if {$view eq "layout"} {
       exit 1
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]
     if {[$box xMin] <= [$die xMin]} {
       set edge west
-      set position $y
+      set offset $y
     } elseif {[$box xMax] >= [$die xMax]} {
       set edge east
-      set position $y
+      set offset $y
     } elseif {[$box yMin] <= [$die yMin]} {
       set edge south
-      set position $x
+      set offset $x
     } elseif {[$box yMax] >= [$die yMax]} {
       set edge north
-      set position $x
+      set offset $x
     } else {
       puts "FAIL [$bterm getName] is not on the die edge"
       exit 1
     }
     set direction [string tolower [$bterm getIoType]]
-    lappend rows [list $edge $position [$bterm getName] $direction [[$box getTechLayer] getName] \
-      [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]]]
+    lappend rows [list $edge $offset [$bterm getName] [[$box getTechLayer] getName] $direction]
   }
   set csv [open $views/${design}_pins.csv w]
-  puts $csv "name,direction,edge,layer,x_um,y_um"
+  puts $csv "name,edge,layer,offset_um,direction"
   foreach row [lsort -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $rows]]] {
-    lassign $row edge position name direction layer x y
-    puts $csv "$name,$direction,$edge,$layer,$x,$y"
+    lassign $row edge offset name layer direction
+    puts $csv "$name,$edge,$layer,[format %.3f [ord::dbu_to_microns $offset]],$direction"
   }
   close $csv
   puts "pins: [llength $rows] signal ports"
 
+} elseif {$view in {func shift}} {
+
+  # CONSTRAINTS
+  # The mode's constraints with the port budgets resolved against the built tree, so that each
+  # budget names the register it counts from and the file needs no script of ours.
+  read_spef $views/$design.spef
+  set ::clock_tree_built 1
+  source constraints/$view.sdc
+  source constraints/tower_rwc.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${design}_$view.sdc
+
 } elseif {$view in {ss tt ff}} {
 
-  # TIMING MODEL
+  # CONSTANT OUTPUTS
+  # Tie cells hold some outputs at one value. They are found before the constraints, whose case
+  # analysis would add the constants of the functional mode alone.
+  set constants {}
+  foreach port [all_outputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      dict set constants [get_full_name $port] $value
+    }
+  }
+  puts "constant outputs: $constants"
+
+  # LATE MODEL
   # One corner per session: with several loaded, every model takes the slow clock-to-output.
   # The loads are set ahead of the SPEF, because a load set after it is timed wrongly.
   source constraints/views.sdc
   read_spef $views/$design.spef
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+  set written $views/${design}_${view}_written.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $written
+
+  # EARLY CLOCK-TO-OUTPUT
+  # write_timing_model takes every clock-to-output table from the late arrival. The early model
+  # moves each table by the early minus the late arrival at the port's own load, timed as the
+  # model is, without derates.
+  unset_timing_derate
+  set shifts {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[dict exists $constants $name]} {
+      continue
+    }
+    foreach clock [all_clocks] {
+      foreach edge {rise fall} {
+        set arrivals {}
+        foreach side {min max} {
+          set path_end [lindex [find_timing_paths -from $clock -${edge}_to $port -path_delay $side] 0]
+          if {$path_end ne ""} {
+            lappend arrivals [$path_end data_arrival_time]
+          }
+        }
+        if {[llength $arrivals] == 2} {
+          lassign $arrivals early late
+          dict set shifts [list $name [get_name $clock] $edge] [expr {($early - $late) * 1e12}]
+        }
+      }
+    }
+  }
+  puts "early clock-to-output: [dict size $shifts] arcs"
+
+  # MODELS
+  copy_model $written $views/${design}_$view.lib ${design}_$view $constants {}
+  copy_model $written $views/${design}_${view}_early.lib ${design}_${view}_early $constants $shifts
+  file delete $written
 
 } else {
-  puts "FAIL VIEW must be layout, ss, tt or ff, not $view"
+  puts "FAIL VIEW must be layout, func, shift, ss, tt or ff, not $view"
   exit 2
 }

@@ -5,45 +5,68 @@ views=${VIEWS:-build/tower_rwc/views}
 work=${WORK:-build/tower_rwc/views/check_case}
 mkdir -p $work
 
-for file in tower_rwc_ss.lib tower_rwc.v tower_rwc.spef; do
+for file in tower_rwc_ss.lib tower_rwc_ss_early.lib tower_rwc.v tower_rwc.spef; do
   if [ ! -s $views/$file ]; then
     echo "views case: no $views/$file"
     exit 1
   fi
 done
 
-# The SS view with the setup value of one west input raised by 20 ps.
-wrong=$work/tower_rwc_ss.lib
+# DAMAGED VIEWS
+# The late SS view with the setup value of one west input raised by 20 ps and without the
+# constant function of axi_bresp[0], and the early SS view with every clock-to-output value of
+# east_valid rising raised by 20 ps.
+late=$work/tower_rwc_ss.lib
+early=$work/tower_rwc_ss_early.lib
 awk '
   /pin\("west_i\[3\]"\)/ { port = 1 }
   port && /timing_type : setup_rising/ { setup = 1 }
-  port && setup && !done && /values\("/ {
+  port && setup && !raised && /values\("/ {
     match($0, /"[-0-9.]+"/)
     value = substr($0, RSTART + 1, RLENGTH - 2) + 20
     sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value) "\"")
-    done = 1
+    raised = 1
+  }
+  /pin\("axi_bresp\[0\]"\)/ { constant = 1 }
+  constant && /function : "0";/ { constant = 0; removed = 1; next }
+  { print }
+  END { if (!raised || !removed) exit 1 }
+' $views/tower_rwc_ss.lib > $late || { echo "views case: no setup arc on west_i[3] or no constant axi_bresp[0] in $views/tower_rwc_ss.lib"; exit 1; }
+awk '
+  /pin\("east_valid"\)/ { port = 1 }
+  port && /cell_rise\(/ { table = 1 }
+  port && table && !raised && /values\("/ {
+    match($0, /"[^"]+"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    line = sprintf("%.5f", values[1] + 20)
+    for (i = 2; i <= count; i++) line = line "," sprintf("%.5f", values[i] + 20)
+    sub(/"[^"]+"/, "\"" line "\"")
+    raised = 1
   }
   { print }
-  END { if (!done) exit 1 }
-' $views/tower_rwc_ss.lib > $wrong || { echo "views case: no setup arc on west_i[3] in $views/tower_rwc_ss.lib"; exit 1; }
+  END { if (!raised) exit 1 }
+' $views/tower_rwc_ss_early.lib > $early || { echo "views case: no clock-to-output arc on east_valid in $views/tower_rwc_ss_early.lib"; exit 1; }
 
-# The views as written, then with the shifted arc. The shifted one must add exactly that miss.
+# The views as written, then the damaged ones, which must add exactly these three misses.
 tools/check_views.py --views $views --netlist $views/tower_rwc.v --spef $views/tower_rwc.spef \
   --corners ss --work $work/written > $work/written.log 2>&1
-written=$(sed -n 's/^SS view .* \([0-9]*\) over 10 ps$/\1/p' $work/written.log)
+written=$(sed -n 's/^SS: .* \([0-9]*\) misses$/\1/p' $work/written.log)
 
 if tools/check_views.py --views $views --netlist $views/tower_rwc.v --spef $views/tower_rwc.spef \
-    --corners ss --lib ss=$wrong --work $work/shifted > $work/shifted.log 2>&1; then
-  cat $work/shifted.log
-  echo "views case: the check passes with west_i[3] setup 20 ps off"
+    --corners ss --lib ss=$late --lib ss_early=$early --work $work/damaged > $work/damaged.log 2>&1; then
+  cat $work/damaged.log
+  echo "views case: the check passes the damaged views"
   exit 1
 fi
-shifted=$(sed -n 's/^SS view .* \([0-9]*\) over 10 ps$/\1/p' $work/shifted.log)
-row=$(grep '^west_i\[3\],setup rise clk' $work/shifted/check_views_ss.txt)
-if [ -z "$written" ] || [ -z "$shifted" ] || [ "$shifted" -ne $((written + 1)) ] \
-    || ! awk -F, '{ exit !($5 > 19 && $5 < 21) }' <<< "$row"; then
-  cat $work/written.log $work/shifted.log
-  echo "views case: the shifted view fails, but not on the west_i[3] setup arc alone"
+damaged=$(sed -n 's/^SS: .* \([0-9]*\) misses$/\1/p' $work/damaged.log)
+setup=$(grep '^west_i\[3\],tower_rwc_ss.lib,setup,clk,rise,' $work/damaged/check_views_ss.txt)
+early_row=$(grep '^east_valid,tower_rwc_ss_early.lib,early,clk,rise,' $work/damaged/check_views_ss.txt)
+if [ -z "$written" ] || [ -z "$damaged" ] || [ "$damaged" -ne $((written + 3)) ] \
+    || ! awk -F, '{ exit !($9 > 19 && $9 < 21) }' <<< "$setup" \
+    || ! awk -F, '{ exit !($9 > 19 && $9 < 21) }' <<< "$early_row" \
+    || ! grep -q 'MISS axi_bresp\[0\] output: tower_rwc_ss.lib does not hold it at 0' $work/damaged.log; then
+  cat $work/written.log $work/damaged.log
+  echo "views case: the damaged views fail, but not on the three damaged items alone"
   exit 1
 fi
 
@@ -54,6 +77,5 @@ if tools/check_views.py --views $views --netlist $views/tower_rwc.v --spef $work
   exit 1
 fi
 
-echo "$row"
-grep -h "FAIL" $work/shifted.log $work/missing.log
-echo "views case: the check fails on a 20 ps setup error and on a missing SPEF"
+grep -h "MISS\|FAIL" $work/damaged.log $work/missing.log
+echo "views case: the check fails on a 20 ps setup error, a 20 ps early clock-to-output error, a lost constant and a missing SPEF"
