@@ -122,8 +122,9 @@ own-checks: $(STAMPS)/synth.done
 # CLOSURE ECO
 # The routed block is mended in a flow variant of its own, on the parasitics that the final report
 # extracted, and sign-off, the views and the final checks read that variant's database and GDS.
+# A second round splits the clock leaf nets whose pin slew at TT is over the limit on the mended block.
 ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
-eco_inputs   = $(BLOCK_DIR)/eco.tcl
+eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/clock_slew.tcl $(BLOCK_DIR)/eco_clock.tcl
 eco_settings = true
 
 eco: $(STAMPS)/eco.done
@@ -131,6 +132,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_clock.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
