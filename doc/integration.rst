@@ -10,9 +10,12 @@ no channel between them. These notes give what the SoC needs to place, clock, fe
 Outline and abutment
 ====================
 
-The macro is a rectangle about twice as tall as wide. In run ``eco-signoff`` it was 126.252 x 250.560 µm
-(31,633.7 µm²), with its rows and power grid inside a core inset by 1.08 µm on every side. Every signal pin
-sits on the die edge. The pitches and arrangement below are those of run ``eco-signoff``.
+The macro is a rectangle about twice as tall as wide, 126.144 x 250.560 µm (31,606.6 µm²) in run
+``freeze-eco``, with its rows and power grid inside a core inset by 1.08 µm on every side. The width is
+73 x 1.728 µm and the height 29 x 8.64 µm. 1.728 µm is the least common multiple of the 0.054 µm site and
+the 0.036, 0.048 and 0.064 µm vertical pitches of M1 to M7, so every copy of a row sees the same tracks
+and sites. Every signal pin sits on the die edge. The pitches and arrangement below are those of run
+``freeze-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ sits on the die edge. The pitches and arrangement below are those of run ``eco-s
      - clocks and resets at the centre at 0.768 µm pitch, the write channels and scan inputs west of
        them, the read channels and scan outputs east
 
-Copies in a row abut in R0 at a pitch of one die width (126.252 µm in run ``eco-signoff``). ``east_*`` of
+Copies in a row abut in R0 at a pitch of one die width (126.144 µm). ``east_*`` of
 one copy then meets ``west_*`` of the next pin to pin, and the two pins of each field overlap on the seam,
 so no route is needed between them. The first copy of a row takes its stream from the SoC at its west
 pins, and the last copy's east pins are left open. ``tower_rwc_pins.csv`` of the views lists every pin
@@ -71,7 +74,7 @@ Power
 =====
 
 The macro's supply pins are its M7 straps, 0.288 µm wide, running the full height of the core. In run
-``eco-signoff`` they ran from y = 1.071 to 249.489 µm at:
+``freeze-eco`` they run from y = 1.071 to 249.489 µm at:
 
 - VDD at x = 4.452 + 10.8 × i µm, for i = 0 to 11
 - VSS at x = 3.780 + 10.8 × i µm, for i = 0 to 11
@@ -79,9 +82,15 @@ The macro's supply pins are its M7 straps, 0.288 µm wide, running the full heig
 The SoC's grid lands on them with M8 straps 1.6 µm wide at a pitch of 10.8 µm, which in the macro's
 coordinates lie at y = 7.8 + 10.8 × k µm (VDD) and y = 4.2 + 10.8 × k µm (VSS), for k = 0 to 22, and M9
 straps above them. Each crossing of a block strap with an SoC strap of its net takes a via array. These
-crossings (276 a net in run ``eco-signoff``) are the feed points of the macro's sign-off
+crossings (276 a net in run ``freeze-eco``) are the feed points of the macro's sign-off
 (``signoff/tower_rwc_feed.toml``, written by ``make feed-points``). The static IR drop is shared as 1.5%
 inside the macro and 0.5% for the SoC's grid down to M7.
+
+The pair's share is judged by ``make pair-grid-ir`` (``tools/pair_grid_ir.py``), because sign-off's IR
+check draws each instance's whole current on the row through its centre. The script solves the pair's
+VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resistances, holds the M9 pins
+at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
+with.
 
 The power of the macro counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two
 256x64 SRAMs, as the specification states.
@@ -173,7 +182,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``eco-signoff`` the check gave, in ps, view minus routed macro:
+On the database of run ``freeze-eco`` the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -186,22 +195,23 @@ On the database of run ``eco-signoff`` the check gave, in ps, view minus routed 
    * - SS
      - 0.0
      - 0.0
-     - -3.4
-     - -3.4
+     - -1.9
+     - -1.9
    * - TT
      - 0.0
      - 0.0
-     - -2.5
-     - -2.5
+     - -1.5
+     - -1.5
    * - FF
      - 0.0
      - 0.0
-     - -2.0
-     - -2.0
+     - -1.3
+     - -1.3
 
 Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
-models. The worst clock-to-output at every corner is ``axi_rdata[29]`` rising, where both models read a
-few ps below the routed arrival. Setup and hold agree within 0.1 ps, because the model and the check time
+models. The worst clock-to-output is ``north_index[2]`` rising at SS and TT and ``north_i[7]`` rising at
+FF, where both models read a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``,
+up to 3.4 ps). Setup and hold agree within 0.1 ps, because the model and the check time
 the same paths. No port path of the macro passes an SRAM, so none of these figures rests on the typical
 SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
 which loads the clock tree at every corner.
@@ -238,16 +248,19 @@ Abutted pair
 ``tower_rwc_pair`` places ``u_rwc0`` and ``u_rwc1`` side by side in R0 with no channel. Its per-instance
 ports are vectors indexed by instance (``north_valid[1:0]``, ``axi_awaddr[15:0]`` and so on), and
 ``clk``, ``aclk``, both resets, ``scan_en`` and ``scan_mode`` are shared. The pair adds only its port
-buffers, in bands 8.64 µm high along its south and north edges, never between the instances, and the M8
-and M9 straps that stand for the SoC's grid.
+buffers and the M8 and M9 straps that stand for the SoC's grid. Result, AXI4-Lite, clock, reset and scan
+buffers sit in bands 8.64 µm high along its south and north edges. The 50 stream ports stand on the die
+edge across a strip 1.728 µm (32 sites) wide from the instance pins, at the same height, layer and order.
+Each strip has its own rows, one pair of M5 and one pair of M7 straps, and one buffer per port level with
+its pin, so every stream port has a buffer and a wire of its own. Nothing lies between the instances.
 
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``pair-eco`` the
-seam has +574.7 ps of setup slack at SS and +71.5 ps of hold slack at FF. Inside the instances,
-``north_ready`` misses setup by 16.8 ps at SS once it passes the pair's port buffer, so the SoC should
-drive ``north_ready`` of each copy from a register close to its pin.
+for a neighbour that launches at the same clock edge with no external delay. In run ``pair-freeze`` the
+seam has +548.6 ps of setup slack at SS and +67.9 ps of hold slack at FF. Inside the instances the worst
+setup slack is +18.1 ps at SS and the worst hold slack +1.9 ps at FF, with ``north_ready`` passing the
+pair's port buffer in the north band.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'

@@ -161,3 +161,33 @@ standard cells and macros, without fill.
      - see record
      - 63,309
      - :doc:`11_pair_signoff`
+   * - pair-strips
+     - adcd8e2, views of eco-signoff
+     - pair GDS with stream strips, sign-off checks in part
+     - +574.7 across the seam (flat)
+     - not measured
+     - +71.5 across the seam (flat)
+     - 0
+     - not run
+     - not measured
+     - :doc:`12_pair_strips`
+   * - freeze-eco
+     - 5c8d2eb (flow), 509fedb (RTL), clock round of this commit
+     - GDS, two ECO rounds, two whole sign-off runs
+     - +45.0
+     - 0
+     - +5.8
+     - 0
+     - 0 (20,826 stock markers)
+     - 17,535
+     - :doc:`13_freeze_layout`
+   * - pair-freeze
+     - views of freeze-eco
+     - pair GDS, flat timing
+     - +548.6 across the seam, +18.1 inside (flat)
+     - not measured
+     - +67.9 across the seam, +1.9 inside (flat)
+     - 0
+     - not run
+     - not measured
+     - :doc:`13_freeze_layout`

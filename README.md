@@ -8,60 +8,61 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc](runs/route_branches.png)
+![Routed tower_rwc](runs/freeze_eco.png)
 
-The routed block (run `route-branches`, before the closure ECO): bank macros in the middle band with their pins facing the two
-channels, queue macros in the north corners, the lag array and code line in the south band, and the
-stream pins halfway up the south band on both edges.
+The routed block of run `freeze-eco` (frozen RTL with the north port change, die 126.144 x 250.560 um):
+bank macros in the middle band with their pins facing the two channels, queue macros in the north
+corners, the lag array and code line in the south band, and the stream pins halfway up the south band on
+both edges.
 
 ## Status
 
-The block is routed to GDS, mended by a scripted closure ECO and signed off whole, and so is the abutted
-pair `tower_rwc_pair`. Neither is **signed off**: the block's last miss is sign-off's register
-correspondence check (`rtl`), and every miss stands in `signoff/pending` with its figure. The RTL is
-frozen at commit 415c454. The layout and every figure below come from
-the RTL before that commit (05558d3) with the flow and configuration of commit 421638c (runs
-`route-branches` and `eco-signoff`); the frozen RTL changes only how four register arrays are coded, to
-cure the `rtl` miss, and its new layout has not been built yet.
+The block is laid out from the frozen RTL (commit 415c454) with the changes that followed the first full
+pass: the north port's skid register (commits 22a108b and 509fedb, called for by flat pair timing and by
+the four-state reset check), a die width on the 1.728 um track grid, and output buffers placed after scan
+stitching. It was routed, mended by a two-round closure ECO and run whole through sign-off (run
+`freeze-eco`, flow and configuration of commit 5c8d2eb with the clock round of this commit). **Neither
+level is signed off.** The block's run ends SIGNOFF FAIL on one check: one register clock pin has 64.8 ps
+of slew at TT against 60 ps. Every other sign-off check of the block passes, `rtl` included. The pair was
+rebuilt on the new views, but its whole run waits for a passing block run. A full `make signoff` from a
+clean checkout has not been run. Every miss stands in `signoff/pending` with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +21.9 ps (shift mode +225.0 ps) | `eco-signoff` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +5.6 ps | `eco-signoff` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `eco-signoff` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals; 4 across the pair | bench, `tools/pass_through.py` |
-| Cells | 100,000 in the limit file | 74,952 synthesized; 76,596 placed without fill, of which 67,580 logic | `eco-signoff` |
-| Utilization | 56% at the start | 56.31% at floorplan, 57.4% routed | `place-flow`, `eco-signoff` |
-| Outline (fixed at RTL freeze) | about 2:1 tall | die 126.252 x 250.560 um (31,633.7 um2), core 124.092 x 248.400 um | `eco-signoff` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 326.6 ps, 72.9 ps, 3.8 ps on extracted parasitics (`tools/clock_report.tcl`) | `eco-signoff` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `eco-signoff` |
-| SLVT share | <= 35% of cells | 12.4% of 76,596 routed cells (`tools/slvt_share.py`) | `eco-signoff` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 0.86% (6.0 mV) | `eco-signoff` |
-| Liberty port paths against the routed macro | within 10 ps | worst 3.4 ps of 1,656 arcs (`make check-views`) | `eco-signoff` |
-| Abutted pair, setup and hold across the boundary at SS and FF | met | flat: setup +574.7 ps at SS, hold +71.5 ps at FF (`make pair-timing`) | `pair-eco` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `eco-signoff` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20, pair 26 of 30 and 18 of 20 | signoff mutants |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | `eco-signoff` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +45.0 ps (shift mode +267.2 ps) | `freeze-eco` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +5.8 ps | `freeze-eco` |
+| `north_ready` paths at SS on the routed block | >= 40 ps | +58.2 ps (flow parasitics, before the ECO) | `freeze-eco` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `freeze-eco` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `freeze-eco` |
+| Cells | 100,000 in the limit file | 74,595 synthesized; 76,425 placed without fill | `freeze-eco` |
+| Utilization | 56% at the start | 56.13% at floorplan, 57.3% routed | `freeze-eco` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `freeze-eco` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 329.6 ps, **81.0 ps** (clk alone 78.6), 6.6 ps on extracted parasitics (`tools/clock_report.tcl`) | `freeze-eco` |
+| Clock pin slew at TT (sign-off) | <= 60 ps | **64.8 ps** on one of 10,666 pins | `freeze-eco` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `freeze-eco` |
+| SLVT share | <= 35% of cells | 12.1% of 76,425 routed cells (`tools/slvt_share.py`) | `freeze-eco` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `freeze-eco` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `freeze-eco` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +548.6 ps at SS, hold +67.9 ps at FF; inside: setup +18.1 ps at SS, hold +1.9 ps at FF (`make pair-timing`) | `pair-freeze` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `pair-freeze` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `freeze-eco` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20 | `freeze-eco` |
+| DRC, LVS, routing | clean | 0 judged markers (20,826 stock markers in 14 rules), LVS and routing pass | `freeze-eco` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
 Open:
 
-- Sign-off's `rtl` check pairs 1,502 registers by the wrong names, because Yosys widened four arrays and
-  merged the select copies (runs/09_rtl_registers.rst). `equiv` and `gatesim` pass on the same
-  netlists. The frozen RTL removes both causes, and needs its new layout and a whole sign-off run.
-- The pair misses what follows from its plan and from reading the block through its views: its 50
-  stream ports lie on the instance pins, so they have neither buffer nor wire, and its port slack counts
-  from the clock ports while the views carry the block's insertion. Flat timing of the pair stands in.
-  Flat, the pair also misses setup at SS by 16.8 ps on `north_ready` paths inside both instances, which
-  the block closes by a few ps and which at the pair also pass its port buffer.
-- The die width, 126.252 um, is not a whole number of M5 pitches, so the pair lays a second set of M5
-  tracks for the east instance. A width that is a multiple of 0.432 um would avoid that in the SoC.
-- A view holds only the late clock-to-output, which is up to 30 ps above the routed macro's early one, so
-  hold at a top timed with the views is optimistic by up to that much (doc/integration.rst).
-- Synthesis merges the per-lag copies of the lag columns' first-sample flag into one flop. Timing closes
-  with it.
+- Clock pin slew at TT: `u_queue.word[1][61]` hangs 75 um from its leaf buffer. The ECO's clock round
+  split that leaf net, but legalization left the new buffer beside the old one, so the far sink gained
+  nothing and the added load raised its slew from 61.4 to 64.8 ps. The round must place the new buffer
+  at the far sinks and judge the result before routing.
+- Skew of both clocks, 81.0 ps against 80 ps in the own clock report (sign-off's own skew figure passes).
+- The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
+  views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
+  at one row (`make pair-grid-ir` stands in). The pair's whole `--record` run waits for a passing block.
+- `make signoff` from a clean checkout has not been run end to end, and release 1.0 has not been made.
 
 ## Layout of the repository
 
@@ -90,18 +91,19 @@ Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Nothing else is downl
 The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml --only
 lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
 then `signoff run --early` on the placed database, the pair's early check and bench,
-`tools/check_floorplan.tcl` and the own checks. On a clean clone with the RTL of commit 415c454 and an
-empty HOME it passed in 33 min 48 s, while two sign-off runs shared the machine; the synthesis there had
-75,224 cells, 19.2% SLVT and 56.18% utilization at the floorplan.
+`tools/check_floorplan.tcl` and the own checks. On a clean clone of commit fb18714 with an empty HOME
+it passed in 27 min 15 s, while the block's detailed routing shared the machine on eight threads.
 
 | Command | Does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants of the block through sign-off |
 | `make synth` ... `make route`, `make final` | the block's flow to each stage and its GDS, in `build/tower_rwc` |
-| `make eco` | the closure ECO on the routed block, in the flow variant `eco` |
-| `make views`, `make check-views` | the hand-off views and their comparison with the routed block |
+| `make eco` | the closure ECO on the routed block, in the flow variant `eco`, with its clock slew round |
+| `make views`, `make check-views` | the hand-off views and their comparison with the routed block (setup, hold, early and late clock-to-output at SS, TT and FF) |
+| `make handoff HANDOFF_RUN=RUN` | the hand-off set with its manifest, in `build/handoff` |
 | `make pair-final`, `make pair-early`, `make pair-test` | the pair's flow to GDS, its early check, its bench |
 | `make pair-timing` | the pair timed flat at SS and FF from both levels' sign-off netlists and parasitics |
+| `make pair-grid-ir` | the pair grid's static drop with the block current at its feed points (`tools/pair_grid_ir.py`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check |
 | `make early`, `make check-floorplan`, `make own-checks`, `make final-checks` | CI's checks, and the own checks of the routed block |
 | `make feed-points` | regenerates `signoff/tower_rwc_feed.toml` from the floorplan |
