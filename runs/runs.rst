@@ -172,7 +172,7 @@ standard cells and macros, without fill.
      - not measured
      - :doc:`12_pair_strips`
    * - freeze-eco
-     - 5c8d2eb (flow), 509fedb (RTL), clock round of this commit
+     - 5c8d2eb (flow), 509fedb (RTL), clock round of f0e1eb4
      - GDS, two ECO rounds, two whole sign-off runs
      - +45.0
      - 0

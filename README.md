@@ -21,7 +21,7 @@ The block is laid out from the frozen RTL (commit 415c454) with the changes that
 pass: the north port's skid register (commits 22a108b and 509fedb, called for by flat pair timing and by
 the four-state reset check), a die width on the 1.728 um track grid, and output buffers placed after scan
 stitching. It was routed, mended by a two-round closure ECO and run whole through sign-off (run
-`freeze-eco`, flow and configuration of commit 5c8d2eb with the clock round of this commit). **Neither
+`freeze-eco`, flow and configuration of commit 5c8d2eb with the clock round of commit f0e1eb4). **Neither
 level is signed off.** The block's run ends SIGNOFF FAIL on one check: one register clock pin has 64.8 ps
 of slew at TT against 60 ps. Every other sign-off check of the block passes, `rtl` included. The pair was
 rebuilt on the new views, but its whole run waits for a passing block run. A full `make signoff` from a
