@@ -136,7 +136,16 @@ Timing models
 We write the models with ``write_timing_model`` from ``constraints/views.sdc``, which reads the
 functional constraints without any driving cell. A driving cell would go into every arc of the model, and
 the SoC would then count its own driver again. Every input except the clocks gets a 20 ps transition
-instead. The models hold nominal timing. The SoC applies its own derates on top.
+instead.
+
+The clock-to-output arcs hold nominal timing, and the SoC derates them as it derates any cell. A timer
+derates only the delay arcs of a model, never its setup and hold values, so those carry the macro's own
+5% OCV: late data against the early clock tree for setup, early data against the late tree for hold.
+``write_timing_model`` leaves the derates out, so ``tools/write_views.tcl`` times each input's worst
+setup and hold both ways and moves each constraint table by the derated minus the nominal value. The SoC
+must set no ``-cell_check`` derate on the models. With nominal checks, the pair timed on its views read
+13.2 ps more setup and 25.3 ps more hold across the seam at SS than flat timing did (the views of run
+``freeze-eco``), because the clock tree inside the capturing instance went underated.
 
 ``write_timing_model`` gives each input a setup value from the late data path and a hold value from the
 early one, but gives each output only one clock-to-output table, taken from the late arrival. The early
@@ -167,10 +176,9 @@ Model accuracy
 ==============
 
 ``make check-views`` times the hand-off netlist with its SPEF in OpenSTA at SS, TT and FF, with the loads
-and input transitions of the models and without derates. It compares every arc of both models with the
-routed macro:
+and input transitions of the models. It compares every arc of both models with the routed macro:
 
-- setup and hold of each input arc, in both models,
+- setup and hold of each input arc, in both models, with the macro's derates,
 - late clock-to-output of each output arc with the late model, and early clock-to-output with the early
   model, read from each table at its first load at or above the port's load in
   ``constraints/tower_rwc.sdc`` (5.76 fF for the stream, 11.52 fF for the rest).

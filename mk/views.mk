@@ -22,7 +22,7 @@ view_session = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit tools
 view_command = VIEW=$(1) ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(view_libs_$(2))" $(view_session)
 view_layout  = PARASITICS=$(VIEW_PARASITICS) RCX_RULES=$(call flow_value,RCX_RULES) $(call view_command,layout,ss)
 
-.PHONY: views check-views pair-timing pair-timing-SS pair-timing-FF
+.PHONY: views check-views pair-timing pair-timing-SS pair-timing-FF pair-views pair-views-SS pair-views-FF
 views: $(VIEW_FILES)
 
 # The layout session writes the abstract, the netlist, the SPEF and the pin order.
@@ -89,3 +89,20 @@ pair-timing-SS pair-timing-FF: pair-timing-%:
 	$(call pair_timing_inputs,$*) sta -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/pair_timing.tcl \
 	  > $(PAIR_TIMING_OUT)/$*.log 2>&1 || { grep -E '^(PASS|FAIL|PAIR TIMING|note)' $(PAIR_TIMING_OUT)/$*.log; exit 1; }
 	@grep -E '^(PASS|FAIL|PAIR TIMING|note)' $(PAIR_TIMING_OUT)/$*.log
+
+# VIEWS AGAINST FLAT
+# The pair once more with each instance as the block's late and early models, and the seam's worst
+# setup and hold held within 10 ps of the flat figures.
+view_corner_SS = ss
+view_corner_FF = ff
+
+pair-views: pair-timing-SS pair-timing-FF pair-views-SS pair-views-FF
+	tools/pair_views.py $(PAIR_TIMING_OUT)
+	WORK=$(PAIR_TIMING_OUT)/views_case tests/cases/pair_views/run.sh
+
+pair-views-SS pair-views-FF: pair-views-%:
+	@mkdir -p $(PAIR_TIMING_OUT)
+	$(call pair_timing_inputs,$*) BLOCK_VIEW=$(VIEWS)/$(DESIGN)_$(view_corner_$*).lib \
+	  sta -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/pair_timing.tcl \
+	  > $(PAIR_TIMING_OUT)/views_$*.log 2>&1 || { grep -E '^(PASS|FAIL|PAIR TIMING|note)' $(PAIR_TIMING_OUT)/views_$*.log; exit 1; }
+	@grep -E '^(PASS|FAIL|PAIR TIMING|note)' $(PAIR_TIMING_OUT)/views_$*.log

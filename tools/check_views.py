@@ -54,9 +54,6 @@ foreach arc $arcs {
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
-# The views hold nominal timing, so the derates come off as they do in write_timing_model.
-unset_timing_derate
-
 # PORT PATHS
 # Every path starts at the port or ends at it with a zero external delay on its own clock, so
 # the launch and capture edges are both at zero for hold and one period apart for setup.
@@ -77,9 +74,16 @@ proc print_arc {port kind clock edge value sram} {
   }
 }
 
-foreach arc $arcs {
+# Setup and hold carry the block's derates. Clock-to-output is nominal, because a top derates it.
+set checks_first [concat [lsearch -all -inline -exact -not -index 1 $arcs output] \
+                          [lsearch -all -inline -exact -index 1 $arcs output]]
+foreach arc $checks_first {
   lassign $arc port kind clock edge load
   set pin [get_ports $port]
+  if {$kind eq "output" && ![info exists nominal]} {
+    unset_timing_derate
+    set nominal 1
+  }
   if {$kind in {setup hold}} {
     set_input_delay 0 -clock $clock $pin
     set side [expr {$kind eq "setup" ? "max" : "min"}]

@@ -26,9 +26,17 @@ proc ps {seconds} {
 }
 
 # INPUTS
+# With BLOCK_VIEW set, each instance is the block's late and early timing model instead of its
+# netlist and SPEF.
 set corner [require CORNER]
-set block_netlist [require_file [require BLOCK_NETLIST]]
-set block_spef [require_file [require BLOCK_SPEF]]
+set block_view [optional BLOCK_VIEW ""]
+if {$block_view eq ""} {
+  set block_netlist [require_file [require BLOCK_NETLIST]]
+  set block_spef [require_file [require BLOCK_SPEF]]
+} else {
+  require_file $block_view
+  set block_view_early [require_file [regsub {\.lib$} $block_view _early.lib]]
+}
 set pair_netlist [require_file [require PAIR_NETLIST]]
 set pair_spef [optional PAIR_SPEF ""]
 set constraints [optional PAIR_SDC "constraints/func.sdc constraints/tower_rwc_pair.sdc"]
@@ -46,7 +54,12 @@ suppress_msg 1212
 foreach file [require LIB_FILES] {
   read_liberty $file
 }
-read_verilog $block_netlist
+if {$block_view eq ""} {
+  read_verilog $block_netlist
+} else {
+  read_liberty -max $block_view
+  read_liberty -min $block_view_early
+}
 read_verilog $pair_netlist
 link_design tower_rwc_pair
 foreach instance {u_rwc0 u_rwc1} {
@@ -60,9 +73,11 @@ foreach instance {u_rwc0 u_rwc1} {
 # The port budgets are measured on the built trees, so the parasitics go in first. The SDC then
 # sets the port loads, and the SPEF is read again because a load set after it is timed wrongly.
 proc read_parasitics {} {
-  global block_spef pair_spef
-  read_spef -path u_rwc0 $block_spef
-  read_spef -path u_rwc1 $block_spef
+  global block_view block_spef pair_spef
+  if {$block_view eq ""} {
+    read_spef -path u_rwc0 $block_spef
+    read_spef -path u_rwc1 $block_spef
+  }
   if {$pair_spef ne ""} {
     read_spef $pair_spef
   }
@@ -91,9 +106,13 @@ foreach side $sides {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
 
   # WHOLE PAIR
+  # The pair's own port budgets count from the registers inside the instances, which a model
+  # does not show, so with the views only the boundary is judged.
   report_checks -path_delay $side -group_path_count $path_count -format end
   set worst [worst_slack -$side]
-  if {![string is double -strict $worst]} {
+  if {$block_view ne ""} {
+    puts "note: $check $corner pair not judged on the views, worst slack [format %.1f $worst] ps"
+  } elseif {![string is double -strict $worst]} {
     puts "FAIL $check $corner pair: no worst slack"
     incr failures
   } elseif {$worst < 0} {

@@ -7,8 +7,9 @@ proc require {name} {
 }
 
 # A copy of the written model under another library name, with each constant output given its
-# function and, where shifts are given, each clock-to-output table moved by its shift in ps.
-proc copy_model {source target library constants shifts} {
+# function, each setup and hold table moved by its check shift and, where shifts are given, each
+# clock-to-output table moved by its shift in ps.
+proc copy_model {source target library constants shifts check_shifts} {
   set input [open $source]
   set output [open $target w]
   set pin ""
@@ -40,6 +41,19 @@ proc copy_model {source target library constants shifts} {
       set shift [dict get $shifts $key]
       set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
       dict set done $key 1
+    } elseif {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}
+              && [regexp {^\s*values\(} $line]} {
+      set key [list $pin $clock [string range $table 0 3] [regsub {_rising$} $type ""]]
+      if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+        puts "FAIL a constraint table of $key spans several lines"
+        exit 1
+      }
+      if {![dict exists $check_shifts $key]} {
+        puts "FAIL no derated check for $key"
+        exit 1
+      }
+      set shift [dict get $check_shifts $key]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
     }
     puts $output $line
 
@@ -56,6 +70,37 @@ proc copy_model {source target library constants shifts} {
       exit 1
     }
   }
+}
+
+# The worst setup and hold value of every input, clock and data edge, in seconds, as the model
+# gives them: data arrival less the clock's latency for setup, the other way round for hold.
+proc check_values {} {
+  set values {}
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach kind {setup hold} {
+        set side [expr {$kind eq "setup" ? "max" : "min"}]
+        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side \
+                            -group_path_count 100000 -endpoint_path_count 1] {
+          if {[$path_end is_output_delay] || [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} {
+            continue
+          }
+          set data [$path_end data_arrival_time]
+          set latency [$path_end target_clk_delay]
+          if {$kind eq "setup"} {
+            set value [expr {$data - $latency + [$path_end margin]}]
+          } else {
+            set value [expr {$latency - $data + [$path_end margin]}]
+          }
+          set key [list [get_full_name $port] [get_name [$path_end target_clk]] $edge $kind]
+          if {![dict exists $values $key] || $value > [dict get $values $key]} {
+            dict set values $key $value
+          }
+        }
+      }
+    }
+  }
+  return $values
 }
 
 # LIBRARIES AND DATABASE
@@ -193,11 +238,28 @@ if {$view eq "layout"} {
   set written $views/${design}_${view}_written.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $written
 
+  # CHECKS WITH THE BLOCK'S DERATES
+  # write_timing_model leaves the derates out, and a top derates only the delay arcs of a model, so
+  # setup and hold would miss the block's own OCV on its clock tree and input paths (13 ps of setup
+  # and 25 ps of hold across the pair's seam at SS, against flat timing). Each check moves by its
+  # derated minus its nominal value.
+  set derated [check_values]
+  unset_timing_derate
+  set nominal [check_values]
+  set check_shifts {}
+  dict for {key value} $derated {
+    if {![dict exists $nominal $key]} {
+      puts "FAIL no nominal check for $key"
+      exit 1
+    }
+    dict set check_shifts $key [expr {($value - [dict get $nominal $key]) * 1e12}]
+  }
+  puts "derated checks: [dict size $check_shifts]"
+
   # EARLY CLOCK-TO-OUTPUT
   # write_timing_model takes every clock-to-output table from the late arrival. The early model
   # moves each table by the early minus the late arrival at the port's own load, timed as the
   # model is, without derates.
-  unset_timing_derate
   set shifts {}
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -223,8 +285,8 @@ if {$view eq "layout"} {
   puts "early clock-to-output: [dict size $shifts] arcs"
 
   # MODELS
-  copy_model $written $views/${design}_$view.lib ${design}_$view $constants {}
-  copy_model $written $views/${design}_${view}_early.lib ${design}_${view}_early $constants $shifts
+  copy_model $written $views/${design}_$view.lib ${design}_$view $constants {} $check_shifts
+  copy_model $written $views/${design}_${view}_early.lib ${design}_${view}_early $constants $shifts $check_shifts
   file delete $written
 
 } else {
