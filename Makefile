@@ -122,19 +122,17 @@ own-checks: $(STAMPS)/synth.done
 # CLOSURE ECO
 # The routed block is mended in a flow variant of its own, on the parasitics that the final report
 # extracted, and sign-off, the views and the final checks read that variant's database and GDS.
-# A second round splits the clock leaf nets whose pin slew at TT is over the limit on the mended block.
+# The clock leaf nets whose pin slew at TT comes near the limit are listed first, for the ECO to split.
 ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
-eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/clock_slew.tcl $(BLOCK_DIR)/eco_clock.tcl
+eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/clock_slew.tcl
 eco_settings = true
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_clock.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
@@ -155,16 +153,36 @@ final-checks: $(STAMPS)/eco.done
 	tools/pass_through.py $(ECO_RESULTS)/6_final.v
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the command on each, and the own checks. Every step
+# Both levels from a clean checkout to GDS, the command on each, and the own checks. The block's
+# flow, its ECO and its views come first. The chains of each wave then run side by side, because
+# the pair's flow and the block's sign-off take most of an hour each, and the steps of a chain one
+# after another, because they share the block's stamps. Each step writes its own log. Every step
 # runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-block final-checks own-checks check-views signoff-pair pair-timing pair-grid-ir
+SIGNOFF_LOGS  = build/signoff_logs
+SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views signoff-pair" \
+	"pair-timing,pair-views pair-grid-ir"
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
+	for step in eco views; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	for wave in $(SIGNOFF_WAVES); do \
+	  for chain in $$wave; do \
+	    { for step in $$(echo $$chain | tr , ' '); do \
+	        echo "signoff: $$step into $(SIGNOFF_LOGS)/$$step.log"; \
+	        $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+	      done; } & \
+	  done; \
+	  wait; \
+	  for step in $$(echo $$wave | tr , ' '); do \
+	    echo "== $$step"; tail -25 $(SIGNOFF_LOGS)/$$step.log; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 signoff-block: $(STAMPS)/eco.done
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)

@@ -1,12 +1,12 @@
-# Clock pin slew at the typical corner on the ECO database, for the second closure round.
-# Sign-off judges clock pin slew at TT (60 ps on ASAP7), which the flow's two corners do not show.
-# Every leaf net with a pin over the limit, less 1 ps, is listed for eco_clock.tcl.
-set slew_limit 59
+# Sign-off judges clock pin slew at TT (60 ps on ASAP7), which the flow's two corners do not load.
+# Every leaf net with a pin over 55 ps on the routed block is listed for the ECO, because its
+# routing and new loads can move a pin by a few ps.
+set slew_limit 55
 foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(ECO_SPEF)
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 set_propagated_clock [all_clocks]
 

@@ -36,6 +36,116 @@ set before [pin_places $block]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# CLOCK BALANCE
+# The clock step raised the dump gate's branch a whole stage past the clk mean, so its registers
+# arrive first, 81.0 ps before the latest aclk register against the 80 ps skew target (run
+# freeze-eco). The gate goes back to the LVT flavour of the same footprint, which delays those
+# registers by 8.5 ps at SS. Repair below sees the new arrivals.
+replace_cell u_dump.u_dump_gate.u_icg ICGx1_ASAP7_75t_L
+
+# CLOCK LEAVES
+# clock_slew.tcl lists the leaf nets with a pin over 55 ps at TT. Their sinks are grouped about the
+# leaf buffer and about a second centre that starts at the farthest sink. A far group of several
+# sinks gets a buffer of its own at its centre, fed from the leaf buffer's input. A lone far sink
+# moves to the nearest leaf of the same tree instead, so no long stub is added above the leaf.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc far_group {net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+  }
+  lassign [lindex [lsort -integer -index 3 $sinks] end] -> centre_x centre_y
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink iterm x y near
+      if {abs($x - $centre_x) + abs($y - $centre_y) < $near} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+  }
+  return [list $group $centre_x $centre_y]
+}
+
+proc nearest_leaf {iterm source skip} {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $skip [$net getName]] >= 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance && [clock_source $net] eq $source} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set leaf_names [split [string trim [read [set stream [open $::env(RESULTS_DIR)/clock_slew_nets.txt]]]] "\n"]
+close $stream
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set index 0
+foreach name $leaf_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 7501 "Clock net $name is not in the database."
+  }
+  lassign [far_group $net] group centre_x centre_y
+  if {[llength $group] == 1} {
+    set iterm [lindex $group 0]
+    set target [nearest_leaf $iterm [clock_source $net] $leaf_names]
+    if {$target eq ""} {
+      utl::error FLW 7502 "No other leaf of [clock_source $net] for [[$iterm getInst] getName]."
+    }
+    $iterm disconnect
+    $iterm connect $target
+    puts "ECO CLOCK: [[$iterm getInst] getName] moves from $name to [$target getName]"
+    continue
+  }
+  set input_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  set split_net [odb::dbNet_create $block eco_clock_leaf_${index}_net]
+  $split_net setSigType CLOCK
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_clock_leaf_$index]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $split_net
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  puts "ECO CLOCK: $name keeps [expr {[llength [$net getITerms]] - 1}] sinks, eco_clock_leaf_$index takes [llength $group] at [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]"
+  incr index
+}
+global_connect
+
 # OUTPUT PIN BUFFERS
 # Placement buffers every output next to its pin once the chains are stitched. An output whose
 # driver is not a buffer within 10 um of its pin is only counted here, because the views would
