@@ -60,6 +60,12 @@ the SoC with rising edges aligned, and both must reach every copy with the same 
 stream crosses from copy to copy on ``clk`` with 350 ps of external budget on each side. The macro's own
 insertion delay is inside its timing views, so the SoC balances to the clock pins.
 
+The ``clk`` to ``aclk`` crossings inside the macro have +10.4 ps of hold at FF with the clocks as
+``constraints/tower_rwc.sdc`` drives them (run ``clock-eco``). In the pair, where one buffer of each clock
+drives both copies, the ``aclk`` registers came out 17.9 ps later and the ``clk`` registers 7.8 ps later,
+which leaves +0.2 ps. The SoC must therefore bring ``aclk`` to each copy's pin no later than ``clk``, with
+the same slew as ``clk``.
+
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
 stream row, and every west register is clocked ahead of its east partner. The north port registers have
 a branch of their own that arrives ahead of the register mean. ``aclk`` is balanced to ``clk`` inside the
@@ -68,6 +74,97 @@ macro.
 ``rst_n`` and ``aresetn`` are asserted asynchronously and released through a two-flop synchroniser in
 each domain, so the SoC may release them at any time. A copy accepts nothing on a port while the logic
 behind it is in reset.
+
+
+Insertion and port budgets
+==========================
+
+Sign-off measures the mean clock arrival of each domain's registers on the routed macro (run
+``clock-eco``, in ps). The SoC balances its tree so that its own registers arrive with these means.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``aclk`` mean
+   * - SS
+     - 291.2
+     - 325.5
+   * - TT
+     - 226.0
+     - 253.0
+   * - FF
+     - 190.9
+     - 212.4
+
+Every port budget counts from the mean arrival of its domain (``-reference_pin`` in the hand-off SDC) and
+leaves the rest of the period outside the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the macro, max
+     - Outside, min
+   * - ``west_*`` inputs, ``east_*`` outputs
+     - ``clk``
+     - 650 ps
+     - 0
+   * - ``north_ready``, ``north_*`` outputs
+     - ``clk``
+     - 550 ps
+     - 0
+   * - AXI4-Lite inputs and outputs
+     - ``aclk``
+     - 900 ps
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 6), ``aclk`` (chain 7)
+     - 500 ps
+     - 0
+
+The stream budget assumes that the neighbour is another copy, which keeps its own side of the seam
+under 350 ps. The west and east port registers arrive within 6.6 ps of each other at SS, and no west register
+arrives after its east partner, so the seam does not depend on the row position.
+
+
+Test mode
+=========
+
+``scan_en`` and ``scan_mode`` are both 1 in shift and both 0 in functional mode, with both clocks at
+100 MHz and rising edges aligned in shift. ``scan_en`` also opens every clock gate, and ``scan_mode``
+bypasses the reset synchronisers. Leaving shift needs a reset of both domains. The eight chains are
+stitched by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0, 2, 4
+     - ``clk``
+     - 1,454
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,455
+   * - 7
+     - ``aclk``
+     - 480
+
+SDFHx1 has only an inverted output, so every chain inverts its data at each flop. The scan flush of
+``make final-checks`` shifts a pattern through all eight chains of the routed database.
+
+
+Pass-through latency
+====================
+
+A sample entering ``west_*`` at clk edge W leaves ``east_*`` at edge W + 2 in every copy, so a row of
+eight adds 16 cycles from its first copy's west pins to its last copy's east pins. The two registers lie
+on the stream path itself with no configuration or enable term in between, and only ``west_valid``
+passes a reset gate. ``tools/pass_through.py`` counts them on the routed netlist for all 25 signals. The latency therefore does not depend on the copy's position, its registers or its traffic.
 
 
 Power
@@ -92,8 +189,10 @@ VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resist
 at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
 with.
 
-The power of the macro counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two
-256x64 SRAMs, as the specification states.
+The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``clock-eco``), which
+counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two 256x64 SRAMs, as the
+specification states. Its own static drop is 1.17% (8.2 mV) of the 1.5% share, and the pair's grid
+down to M7 reads 0.127% of the 0.5% share.
 
 
 Views
@@ -190,7 +289,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``freeze-eco`` the check gave, in ps, view minus routed macro:
+On the database of run ``clock-eco`` the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +319,7 @@ Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arc
 models. The worst clock-to-output is ``north_index[2]`` rising at SS and TT and ``north_i[7]`` rising at
 FF, where both models read a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``,
 up to 3.4 ps). Setup and hold agree within 0.1 ps, because the model and the check time
-the same paths. No port path of the macro passes an SRAM, so none of these figures rests on the typical
+the same paths with the same derates. No port path of the macro passes an SRAM, so none of these figures rests on the typical
 SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
 which loads the clock tree at every corner.
 
@@ -265,12 +364,28 @@ its pin, so every stream port has a buffer and a wire of its own. Nothing lies b
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``pair-freeze`` the
-seam has +548.6 ps of setup slack at SS and +67.9 ps of hold slack at FF. Inside the instances the worst
-setup slack is +18.1 ps at SS and the worst hold slack +1.9 ps at FF, with ``north_ready`` passing the
-pair's port buffer in the north band.
+for a neighbour that launches at the same clock edge with no external delay. In run ``pair-clock-eco``
+the seam has +549.2 ps of setup slack at SS and +67.9 ps of hold slack at FF. Inside the instances the
+worst setup slack is +19.5 ps at SS and the worst hold slack +0.2 ps at FF, on a ``clk`` to ``aclk``
+crossing (see the clocks above).
+
+``make pair-views`` times the pair once more with each instance as its late and early models and
+compares the seam's worst slack with the flat figures. In run ``pair-clock-eco`` the views read 7.6 ps
+less setup and 5.3 ps more hold at SS, and 8.4 ps less setup and 4.7 ps more hold at FF, within the
+10 ps that the views are held to. A top that times its copies on the views therefore sees the seam within
+10 ps of flat timing.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'
-registers, which the views do not show. Port slack there reads about 300 ps worse than flat, and the
-flat timing is the check that counts.
+registers, which the views do not show. Output setup there reads -320.8 ps and input hold -263.1 ps at
+SS (run ``pair-clock-eco``), and the flat timing is the check that counts.
+
+
+Open items
+==========
+
+- Sign-off of the pair ends OPEN on two 'tool:' rows of ``signoff/pending``, port slack (output setup
+  -320.8 ps, input hold -263.1 ps at SS) and IR drop (4.26%). ``make pair-timing`` and
+  ``make pair-grid-ir`` stand in and pass.
+- The ``clk`` to ``aclk`` crossings keep +0.2 ps of hold at FF in the pair (see the clocks above).
+- The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

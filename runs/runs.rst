@@ -191,3 +191,23 @@ standard cells and macros, without fill.
      - not run
      - not measured
      - :doc:`13_freeze_layout`
+   * - clock-eco
+     - c3f4957 (ECO), 52b6169 (views), on the routed database of freeze-eco
+     - ECO, GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +53.6
+     - 0
+     - +7.8
+     - 0
+     - 0 (20,818 stock markers)
+     - 17,520
+     - :doc:`14_clock_eco`
+   * - pair-clock-eco
+     - views of clock-eco
+     - pair GDS, whole sign-off run (SIGNOFF OPEN, two 'tool:' rows), flat and views timing
+     - +549.2 across the seam, +19.5 inside (flat)
+     - not measured
+     - +67.9 across the seam, +0.2 inside (flat)
+     - 0
+     - 0 (57,991 stock markers in 141 windows)
+     - not measured
+     - :doc:`14_clock_eco`

@@ -8,61 +8,64 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc](runs/freeze_eco.png)
+![Routed tower_rwc](runs/clock_eco.png)
 
-The routed block of run `freeze-eco` (frozen RTL with the north port change, die 126.144 x 250.560 um):
+The routed block of run `clock-eco` (frozen RTL with the north port change, die 126.144 x 250.560 um):
 bank macros in the middle band with their pins facing the two channels, queue macros in the north
 corners, the lag array and code line in the south band, and the stream pins halfway up the south band on
 both edges.
 
 ## Status
 
-The block is laid out from the frozen RTL (commit 415c454) with the changes that followed the first full
-pass: the north port's skid register (commits 22a108b and 509fedb, called for by flat pair timing and by
-the four-state reset check), a die width on the 1.728 um track grid, and output buffers placed after scan
-stitching. It was routed, mended by a two-round closure ECO and run whole through sign-off (run
-`freeze-eco`, flow and configuration of commit 5c8d2eb with the clock round of commit f0e1eb4). **Neither
-level is signed off.** The block's run ends SIGNOFF FAIL on one check: one register clock pin has 64.8 ps
-of slew at TT against 60 ps. Every other sign-off check of the block passes, `rtl` included. The pair was
-rebuilt on the new views, but its whole run waits for a passing block run. A full `make signoff` from a
-clean checkout has not been run. Every miss stands in `signoff/pending` with its figure.
+**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (28 checks) on run
+`clock-eco`, and every own check passes on the same database. The block is laid out from the frozen RTL
+(commit 415c454) with the north port's skid register (commits 22a108b and 509fedb), a die width on the
+1.728 um track grid and output buffers placed after scan stitching (flow of commit 5c8d2eb, run
+`freeze-eco`). The closure ECO of commit c3f4957 mended its clock slew and skew and the views of commit
+52b6169 carry the block's derates in setup and hold.
+
+**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN, with two 'tool:' rows in
+`signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row). Flat
+timing (`make pair-timing`), the views against flat timing (`make pair-views`) and the grid drop with the
+block's feed points (`make pair-grid-ir`) stand in and pass.
+
+`make signoff` has not yet run end to end from a clean checkout, and release 1.0 has not been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +45.0 ps (shift mode +267.2 ps) | `freeze-eco` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +5.8 ps | `freeze-eco` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +53.6 ps (shift mode +267.2 ps) | `clock-eco` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.8 ps | `clock-eco` |
 | `north_ready` paths at SS on the routed block | >= 40 ps | +58.2 ps (flow parasitics, before the ECO) | `freeze-eco` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `freeze-eco` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `freeze-eco` |
-| Cells | 100,000 in the limit file | 74,595 synthesized; 76,425 placed without fill | `freeze-eco` |
-| Utilization | 56% at the start | 56.13% at floorplan, 57.3% routed | `freeze-eco` |
-| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `freeze-eco` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 329.6 ps, **81.0 ps** (clk alone 78.6), 6.6 ps on extracted parasitics (`tools/clock_report.tcl`) | `freeze-eco` |
-| Clock pin slew at TT (sign-off) | <= 60 ps | **64.8 ps** on one of 10,666 pins | `freeze-eco` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `freeze-eco` |
-| SLVT share | <= 35% of cells | 12.1% of 76,425 routed cells (`tools/slvt_share.py`) | `freeze-eco` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `freeze-eco` |
-| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `freeze-eco` |
-| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +548.6 ps at SS, hold +67.9 ps at FF; inside: setup +18.1 ps at SS, hold +1.9 ps at FF (`make pair-timing`) | `pair-freeze` |
-| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `pair-freeze` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `freeze-eco` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20 | `freeze-eco` |
-| DRC, LVS, routing | clean | 0 judged markers (20,826 stock markers in 14 rules), LVS and routing pass | `freeze-eco` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `clock-eco` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `clock-eco` |
+| Cells | 100,000 in the limit file | 74,595 synthesized; 76,223 placed without fill | `clock-eco` |
+| Utilization | 56% at the start | 56.13% at floorplan, 57.2% routed | `clock-eco` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `clock-eco` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 329.6 ps, 73.2 ps (clk alone 69.3), 6.6 ps on extracted parasitics (`tools/clock_report.tcl`) | `clock-eco` |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 56.0 ps | `clock-eco` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `clock-eco` |
+| SLVT share | <= 35% of cells | 12.1% of 76,223 routed cells (`tools/slvt_share.py`) | `clock-eco` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `clock-eco` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `clock-eco` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +549.2 ps at SS, hold +67.9 ps at FF; inside: setup +19.5 ps at SS, hold +0.2 ps at FF (`make pair-timing`) | `pair-clock-eco` |
+| Pair on the views against flat, across the seam | within 10 ps | -7.6 / +5.3 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `pair-clock-eco` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `pair-clock-eco` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `clock-eco` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20 | `clock-eco` |
+| DRC, LVS, routing | clean | 0 judged markers (20,818 stock markers in 14 rules), LVS and routing pass | `clock-eco` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
 Open:
 
-- Clock pin slew at TT: `u_queue.word[1][61]` hangs 75 um from its leaf buffer. The ECO's clock round
-  split that leaf net, but legalization left the new buffer beside the old one, so the far sink gained
-  nothing and the added load raised its slew from 61.4 to 64.8 ps. The round must place the new buffer
-  at the far sinks and judge the result before routing.
-- Skew of both clocks, 81.0 ps against 80 ps in the own clock report (sign-off's own skew figure passes).
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
-  at one row (`make pair-grid-ir` stands in). The pair's whole `--record` run waits for a passing block.
-- `make signoff` from a clean checkout has not been run end to end, and release 1.0 has not been made.
+  at one row (`make pair-grid-ir` stands in).
+- Inside the pair, the `clk` to `aclk` crossings keep only +0.2 ps of hold at FF (+10.4 ps in the block
+  alone), because the pair's clock buffers clock the capturing `aclk` registers 17.9 ps later and the
+  launching `clk` registers 7.8 ps later than the block's port model does.
+- `make signoff` from a clean checkout (about five and a half hours on eight threads) and release 1.0.
 
 ## Layout of the repository
 
@@ -98,13 +101,14 @@ it passed in 27 min 15 s, while the block's detailed routing shared the machine 
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants of the block through sign-off |
 | `make synth` ... `make route`, `make final` | the block's flow to each stage and its GDS, in `build/tower_rwc` |
-| `make eco` | the closure ECO on the routed block, in the flow variant `eco`, with its clock slew round |
+| `make eco` | the closure ECO on the routed block, in the flow variant `eco`: clock leaves and balance, hold and slew repair, one routing pass |
 | `make views`, `make check-views` | the hand-off views and their comparison with the routed block (setup, hold, early and late clock-to-output at SS, TT and FF) |
 | `make handoff HANDOFF_RUN=RUN` | the hand-off set with its manifest, in `build/handoff` |
 | `make pair-final`, `make pair-early`, `make pair-test` | the pair's flow to GDS, its early check, its bench |
 | `make pair-timing` | the pair timed flat at SS and FF from both levels' sign-off netlists and parasitics |
+| `make pair-views` | the pair's seam timed on the block's views against flat timing, within 10 ps at SS and FF |
 | `make pair-grid-ir` | the pair grid's static drop with the block current at its feed points (`tools/pair_grid_ir.py`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check, with each step's log in `build/signoff_logs` |
 | `make early`, `make check-floorplan`, `make own-checks`, `make final-checks` | CI's checks, and the own checks of the routed block |
 | `make feed-points` | regenerates `signoff/tower_rwc_feed.toml` from the floorplan |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
