@@ -156,22 +156,22 @@ final-checks: $(STAMPS)/eco.done
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. The block's
 # flow, its ECO and its views come first. The chains of each wave then run side by side, because
 # the pair's flow and the block's sign-off take most of an hour each, and the steps of a chain one
-# after another, because they share the block's stamps. Each step writes its own log. Every step
-# runs even when an earlier one fails, and the target fails at the end if any did.
+# after another, because they share the block's stamps. Targets joined by + share one make, so that
+# their common prerequisites run once. Each step writes its own log. Every step runs even when an
+# earlier one fails, and the target fails at the end if any did.
 SIGNOFF_LOGS  = build/signoff_logs
 SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views signoff-pair" \
-	"pair-timing,pair-views pair-grid-ir"
+	"pair-timing+pair-views pair-grid-ir"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
-	for step in eco views; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory -j4 views || failed="$$failed views"; \
 	for wave in $(SIGNOFF_WAVES); do \
 	  for chain in $$wave; do \
 	    { for step in $$(echo $$chain | tr , ' '); do \
 	        echo "signoff: $$step into $(SIGNOFF_LOGS)/$$step.log"; \
-	        $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	        $(MAKE) --no-print-directory $$(echo $$step | tr + ' ') > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
 	      done; } & \
 	  done; \
@@ -184,11 +184,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-block: $(STAMPS)/eco.done
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-pair: pair-final
-	signoff run signoff/tower_rwc_pair.toml --out build/signoff/tower_rwc_pair -j $(SIGNOFF_CORES)
+	signoff run signoff/tower_rwc_pair.toml --out build/signoff/tower_rwc_pair -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 include mk/views.mk
 include mk/handoff.mk

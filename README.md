@@ -94,8 +94,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Nothing else is downl
 The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml --only
 lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
 then `signoff run --early` on the placed database, the pair's early check and bench,
-`tools/check_floorplan.tcl` and the own checks. On a clean clone of commit fb18714 with an empty HOME
-it passed in 27 min 15 s, while the block's detailed routing shared the machine on eight threads.
+`tools/check_floorplan.tcl`, the own checks and the case of `tools/pair_views.py`. On a clean clone of
+commit c3f4957 with an empty HOME, on an otherwise idle machine, it passed in 20 min 32 s.
 
 | Command | Does |
 |---|---|
