@@ -175,7 +175,16 @@ puts "ECO: $far outputs without a buffer next to the pin"
 # at FF, which the flow's report, reading one SPEF for both corners, did not show.
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 0
+
+# The clk to aclk crossings had 10.4 ps of hold at FF, and in the pair, where one buffer of each clock
+# drives both copies, the aclk registers came 10.1 ps later against the clk registers than with the
+# block's port model (run pair-clock-eco). Repair counts 20 ps more uncertainty on the crossings both
+# ways, which leaves room for the SoC's two clock branches to differ.
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 30 -from [get_clocks aclk] -to [get_clocks clk]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks aclk]
+unset_clock_uncertainty -hold -from [get_clocks aclk] -to [get_clocks clk]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
