@@ -156,12 +156,15 @@ final-checks: $(STAMPS)/eco.done
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. The block's
 # flow, its ECO and its views come first. The chains of each wave then run side by side, because
 # the pair's flow and the block's sign-off take most of an hour each, and the steps of a chain one
-# after another, because they share the block's stamps. Targets joined by + share one make, so that
-# their common prerequisites run once. Each step writes its own log. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did.
+# after another, because they share the block's stamps. The pair's sign-off waits for the block's:
+# its levels check reads the block's finished run on the same GDS, and a run empties its folder
+# when it starts. Flat pair timing reads the pair's sign-off netlist and parasitics, so it follows.
+# Targets joined by + share one make, so that their common prerequisites run once. Each step writes
+# its own log. Every step runs even when an earlier one fails, and the target fails at the end if
+# any did.
 SIGNOFF_LOGS  = build/signoff_logs
-SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views signoff-pair" \
-	"pair-timing+pair-views pair-grid-ir"
+SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final" \
+	"signoff-pair,pair-timing+pair-views"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
