@@ -164,7 +164,7 @@ final-checks: $(STAMPS)/eco.done
 # any did.
 SIGNOFF_LOGS  = build/signoff_logs
 SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final" \
-	"signoff-pair,pair-timing+pair-views"
+	"signoff-pair,pair-timing+pair-views pair-grid-ir"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \

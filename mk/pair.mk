@@ -92,3 +92,12 @@ $(PAIR_EARLY_NETLIST): $(PAIR_VERILOG_FILES) rtl/tower_rwc.sv
 pair-early: $(PAIR_EARLY_NETLIST)
 	signoff run signoff/$(PAIR_DESIGN).toml --early $< -D views=$(PAIR_VIEWS) \
 	  --out build/signoff/pair_early -j $(SIGNOFF_CORES)
+
+# PAIR GRID IR
+# Sign-off's ir check draws each instance's whole current on the row through its centre, so the
+# pair's share of the drop is also judged with the current spread over the block's feed points.
+PAIR_IR_ODB ?= $(PAIR_WORK_HOME)/results/asap7/$(PAIR_DESIGN)/base/6_final.odb
+.PHONY: pair-grid-ir
+pair-grid-ir: pair-final
+	tools/pair_grid_ir.py $(PAIR_IR_ODB)
+	tests/cases/pair_grid_ir/run.sh $(PAIR_IR_ODB)
