@@ -159,13 +159,14 @@ final-checks: $(STAMPS)/eco.done
 # after another, because they share the block's stamps. The pair's sign-off waits for the block's:
 # its levels check reads the block's finished run on the same GDS, and a run empties its folder
 # when it starts. Flat pair timing reads the pair's sign-off netlist and parasitics, so it follows.
-# Steps that reach the pair's stamps (pair-final, signoff-pair, pair-grid-ir) never run side by side,
-# since each make rewrites the stamps' hashes. Targets joined by + share one make, so that their
-# common prerequisites run once. Each step writes its own log. Every step runs even when an earlier
-# one fails, and the target fails at the end if any did.
+# The pair's grid drop reads the block's power from its finished run, so it comes last. Steps that
+# reach the pair's stamps (pair-final, signoff-pair, pair-grid-ir) never run side by side, since each
+# make rewrites the stamps' hashes. Targets joined by + share one make, so that their common
+# prerequisites run once. Each step writes its own log. Every step runs even when an earlier one
+# fails, and the target fails at the end if any did.
 SIGNOFF_LOGS  = build/signoff_logs
-SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final,pair-grid-ir" \
-	"signoff-pair,pair-timing+pair-views"
+SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final" \
+	"signoff-pair,pair-timing+pair-views,pair-grid-ir"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
