@@ -60,11 +60,13 @@ the SoC with rising edges aligned, and both must reach every copy with the same 
 stream crosses from copy to copy on ``clk`` with 350 ps of external budget on each side. The macro's own
 insertion delay is inside its timing views, so the SoC balances to the clock pins.
 
-The ``clk`` to ``aclk`` crossings inside the macro have +10.4 ps of hold at FF with the clocks as
-``constraints/tower_rwc.sdc`` drives them (run ``clock-eco``). In the pair, where one buffer of each clock
-drives both copies, the ``aclk`` registers came out 17.9 ps later and the ``clk`` registers 7.8 ps later,
-which leaves +0.2 ps. The SoC must therefore bring ``aclk`` to each copy's pin no later than ``clk``, with
-the same slew as ``clk``.
+The closure ECO repairs hold on the ``clk`` to ``aclk`` crossings with 30 ps of uncertainty, 20 ps more
+than sign-off counts, because the two clocks reach each copy through different SoC branches. In run
+``pair-clock-eco``, before that margin, the pair's own clock buffers clocked the ``aclk`` registers
+17.9 ps and the ``clk`` registers 7.8 ps later than the block's port model, which left a crossing +0.2 ps
+of hold at FF. In run ``clean-signoff`` no crossing is among the worst hold paths inside the pair: those
+are +8.0 ps (``clk``) and +10.1 ps (``aclk``) at FF, the same paths as in the block alone. The SoC must
+still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
 stream row, and every west register is clocked ahead of its east partner. The north port registers have
@@ -80,7 +82,7 @@ Insertion and port budgets
 ==========================
 
 Sign-off measures the mean clock arrival of each domain's registers on the routed macro (run
-``clock-eco``, in ps). The SoC balances its tree so that its own registers arrive with these means.
+``clean-signoff``, in ps). The SoC balances its tree so that its own registers arrive with these means.
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +91,13 @@ Sign-off measures the mean clock arrival of each domain's registers on the route
      - ``clk`` mean
      - ``aclk`` mean
    * - SS
-     - 291.2
+     - 291.4
      - 325.5
    * - TT
-     - 226.0
+     - 226.2
      - 253.0
    * - FF
-     - 190.9
+     - 191.1
      - 212.4
 
 Every port budget counts from the mean arrival of its domain (``-reference_pin`` in the hand-off SDC) and
@@ -189,10 +191,10 @@ VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resist
 at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
 with.
 
-The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``clock-eco``), which
+The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``clean-signoff``), which
 counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two 256x64 SRAMs, as the
 specification states. Its own static drop is 1.17% (8.2 mV) of the 1.5% share, and the pair's grid
-down to M7 reads 0.127% of the 0.5% share.
+down to M7 reads 0.127% of the 0.5% share (run ``clean-signoff``).
 
 
 Views
@@ -289,7 +291,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``clock-eco`` the check gave, in ps, view minus routed macro:
+On the database of run ``clean-signoff`` the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +318,10 @@ On the database of run ``clock-eco`` the check gave, in ps, view minus routed ma
      - -1.3
 
 Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
-models. The worst clock-to-output is ``north_index[2]`` rising at SS and TT and ``north_i[7]`` rising at
-FF, where both models read a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``,
-up to 3.4 ps). Setup and hold agree within 0.1 ps, because the model and the check time
-the same paths with the same derates. No port path of the macro passes an SRAM, so none of these figures rests on the typical
-SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
+models. The worst clock-to-output is ``north_index[2]`` rising at every corner, where both models read
+a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``, up to 3.4 ps). Setup and
+hold agree within 0.1 ps, because the model and the check time the same paths with the same derates. No
+port path of the macro passes an SRAM, so none of these figures rests on the typical SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
 which loads the clock tree at every corner.
 
 
@@ -364,28 +365,29 @@ its pin, so every stream port has a buffer and a wire of its own. Nothing lies b
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``pair-clock-eco``
-the seam has +549.2 ps of setup slack at SS and +67.9 ps of hold slack at FF. Inside the instances the
-worst setup slack is +19.5 ps at SS and the worst hold slack +0.2 ps at FF, on a ``clk`` to ``aclk``
-crossing (see the clocks above).
+for a neighbour that launches at the same clock edge with no external delay. In run ``clean-signoff``
+the seam has +548.6 ps of setup slack at SS and +67.3 ps of hold slack at FF. Inside the instances the
+worst setup slack is +18.5 ps at SS and the worst hold slack +8.0 ps at FF, on the block's own worst
+hold path (see the clocks above).
 
 ``make pair-views`` times the pair once more with each instance as its late and early models and
-compares the seam's worst slack with the flat figures. In run ``pair-clock-eco`` the views read 7.6 ps
-less setup and 5.3 ps more hold at SS, and 8.4 ps less setup and 4.7 ps more hold at FF, within the
+compares the seam's worst slack with the flat figures. In run ``clean-signoff`` the views read 7.6 ps
+less setup and 5.2 ps more hold at SS, and 8.4 ps less setup and 4.7 ps more hold at FF, within the
 10 ps that the views are held to. A top that times its copies on the views therefore sees the seam within
 10 ps of flat timing.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'
-registers, which the views do not show. Output setup there reads -320.8 ps and input hold -263.1 ps at
-SS (run ``pair-clock-eco``), and the flat timing is the check that counts.
+registers, which the views do not show. Output setup there reads -321.5 ps and input hold -263.0 ps at
+SS (run ``clean-signoff``), and the flat timing is the check that counts.
 
 
 Open items
 ==========
 
 - Sign-off of the pair ends OPEN on two 'tool:' rows of ``signoff/pending``, port slack (output setup
-  -320.8 ps, input hold -263.1 ps at SS) and IR drop (4.26%). ``make pair-timing`` and
+  -321.5 ps, input hold -263.0 ps at SS) and IR drop (4.27%), in run ``clean-signoff``. ``make pair-timing`` and
   ``make pair-grid-ir`` stand in and pass.
-- The ``clk`` to ``aclk`` crossings keep +0.2 ps of hold at FF in the pair (see the clocks above).
+- The clock pin slew at TT passes by 0.5 ps (59.5 ps against 60 on ``u_xbar.lane_data[50]``, run
+  ``clean-signoff``).
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

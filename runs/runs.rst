@@ -211,3 +211,23 @@ standard cells and macros, without fill.
      - 0 (57,991 stock markers in 141 windows)
      - not measured
      - :doc:`14_clock_eco`
+   * - clean-signoff
+     - f9fb121 on a clean clone; ``make signoff`` again at a847a4b on its build
+     - flow to GDS, ECO, views, whole sign-off run (SIGNOFF PASS, and PASS with ``--release``)
+     - +52.9
+     - 0
+     - +8.0
+     - 0
+     - 0 (20,813 stock markers)
+     - 17,520
+     - :doc:`15_clean_signoff`
+   * - clean-signoff (pair)
+     - views of clean-signoff
+     - pair GDS, whole sign-off run (SIGNOFF OPEN, two 'tool:' rows), flat and views timing
+     - +548.6 across the seam, +18.5 inside (flat)
+     - not measured
+     - +67.3 across the seam, +8.0 inside (flat)
+     - 0
+     - 0 (57,905 stock markers in 141 windows)
+     - not measured
+     - :doc:`15_clean_signoff`

@@ -8,51 +8,57 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc](runs/clock_eco.png)
+![Routed tower_rwc](runs/clean_signoff.png)
 
-The routed block of run `clock-eco` (frozen RTL with the north port change, die 126.144 x 250.560 um):
+The routed block of run `clean-signoff` (frozen RTL with the north port change, die 126.144 x 250.560 um):
 bank macros in the middle band with their pins facing the two channels, queue macros in the north
 corners, the lag array and code line in the south band, and the stream pins halfway up the south band on
 both edges.
 
 ## Status
 
-**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (28 checks) on run
-`clock-eco`, and every own check passes on the same database. The block is laid out from the frozen RTL
-(commit 415c454) with the north port's skid register (commits 22a108b and 509fedb), a die width on the
-1.728 um track grid and output buffers placed after scan stitching (flow of commit 5c8d2eb, run
-`freeze-eco`). The closure ECO of commit c3f4957 mended its clock slew and skew and the views of commit
-52b6169 carry the block's derates in setup and hold.
+Figures below come from run `clean-signoff`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of
+commit f9fb121 with an empty `build/`, through the flow, the closure ECO, the views, both levels'
+sign-off and every own check in 2 h 34 min on eight threads. Its first pass showed faults in the order
+of `make signoff`'s steps. Once they were mended, the same clone ran `make signoff` again at commit
+0ff9430 on its build, whose flow, ECO and views were then up to date, and every step passed in 57 min
+(see [runs/15_clean_signoff.rst](runs/15_clean_signoff.rst)).
 
-**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN, with two 'tool:' rows in
+**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (28 checks), and
+with `--release` SIGNOFF PASS (29 checks), on run `clean-signoff`. Every own check passes on the same
+database. The block is laid out from the frozen RTL (commit 415c454) with the north port's skid register
+(commits 22a108b and 509fedb), a die width on the 1.728 um track grid, output buffers placed after scan
+stitching, and the closure ECO's clock and hold repair.
+
+**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN (26 checks pass), with two 'tool:' rows in
 `signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row). Flat
 timing (`make pair-timing`), the views against flat timing (`make pair-views`) and the grid drop with the
 block's feed points (`make pair-grid-ir`) stand in and pass.
 
-`make signoff` has not yet run end to end from a clean checkout, and release 1.0 has not been made.
+Release 1.0 has not been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +53.6 ps (shift mode +267.2 ps) | `clock-eco` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.8 ps | `clock-eco` |
-| `north_ready` paths at SS on the routed block | >= 40 ps | +58.2 ps (flow parasitics, before the ECO) | `freeze-eco` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `clock-eco` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `clock-eco` |
-| Cells | 100,000 in the limit file | 74,595 synthesized; 76,223 placed without fill | `clock-eco` |
-| Utilization | 56% at the start | 56.13% at floorplan, 57.2% routed | `clock-eco` |
-| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `clock-eco` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 329.6 ps, 73.2 ps (clk alone 69.3), 6.6 ps on extracted parasitics (`tools/clock_report.tcl`) | `clock-eco` |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 56.0 ps | `clock-eco` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `clock-eco` |
-| SLVT share | <= 35% of cells | 12.1% of 76,223 routed cells (`tools/slvt_share.py`) | `clock-eco` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `clock-eco` |
-| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `clock-eco` |
-| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +549.2 ps at SS, hold +67.9 ps at FF; inside: setup +19.5 ps at SS, hold +0.2 ps at FF (`make pair-timing`) | `pair-clock-eco` |
-| Pair on the views against flat, across the seam | within 10 ps | -7.6 / +5.3 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `pair-clock-eco` |
-| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `pair-clock-eco` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `clock-eco` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20 | `clock-eco` |
-| DRC, LVS, routing | clean | 0 judged markers (20,818 stock markers in 14 rules), LVS and routing pass | `clock-eco` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +52.9 ps (shift mode +285.8 ps) | `clean-signoff` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +8.0 ps | `clean-signoff` |
+| `north_ready` paths at SS on the routed block | >= 40 ps | +52.9 ps on sign-off parasitics (the block's worst setup path) | `clean-signoff` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `clean-signoff` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `clean-signoff` |
+| Cells | 100,000 in the limit file | 74,595 synthesized; 76,222 placed without fill | `clean-signoff` |
+| Utilization | 56% at the start | 56.13% at floorplan, 57.2% routed | `clean-signoff` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `clean-signoff` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 330.2 ps, 73.4 ps (clk alone 68.9), 6.2 ps on extracted parasitics (`tools/clock_report.tcl`) | `clean-signoff` |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 59.5 ps | `clean-signoff` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `clean-signoff` |
+| SLVT share | <= 35% of cells | 12.1% of 76,222 routed cells (`tools/slvt_share.py`) | `clean-signoff` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `clean-signoff` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `clean-signoff` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +548.6 ps at SS, hold +67.3 ps at FF; inside: setup +18.5 ps at SS, hold +8.0 ps at FF (`make pair-timing`) | `clean-signoff` |
+| Pair on the views against flat, across the seam | within 10 ps | -7.6 / +5.2 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `clean-signoff` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `clean-signoff` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `clean-signoff` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `clean-signoff` |
+| DRC, LVS, routing | clean | 0 judged markers (20,813 stock markers in 13 rules), LVS and routing pass | `clean-signoff` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
@@ -62,10 +68,10 @@ Open:
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in).
-- Inside the pair, the `clk` to `aclk` crossings keep only +0.2 ps of hold at FF (+10.4 ps in the block
-  alone), because the pair's clock buffers clock the capturing `aclk` registers 17.9 ps later and the
-  launching `clk` registers 7.8 ps later than the block's port model does.
-- `make signoff` from a clean checkout (about five and a half hours on eight threads) and release 1.0.
+- The clock pin slew at TT passes by 0.5 ps (59.5 ps on `u_xbar.lane_data[50]`), which the closure ECO's
+  leaf split left on the old leaf buffer.
+- Release 1.0: one more `make signoff` from a clean checkout of the commit that carries this record, then
+  `make handoff` on its result and `signoff run --release` on each level.
 
 ## Layout of the repository
 
@@ -95,7 +101,8 @@ The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml 
 lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
 then `signoff run --early` on the placed database, the pair's early check and bench,
 `tools/check_floorplan.tcl`, the own checks and the case of `tools/pair_views.py`. On a clean clone of
-commit c3f4957 with an empty HOME, on an otherwise idle machine, it passed in 20 min 32 s.
+commit 0ff9430 with an empty HOME it passed in 17 min 10 s, at low priority beside a `make signoff` on
+eight threads; on an otherwise idle machine of the earlier kind, at commit c3f4957, in 20 min 32 s.
 
 | Command | Does |
 |---|---|
