@@ -124,8 +124,10 @@ own-checks: $(STAMPS)/synth.done
 # extracted, and sign-off, the views and the final checks read that variant's database and GDS.
 # The clock leaf nets whose pin slew at TT comes near the limit are listed first, for the ECO to split.
 ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
-eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/clock_slew.tcl
+ECO_LOGS     = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
+eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/clock_slew.tcl
 eco_settings = true
+ECO_ROUTE_ROUNDS = 4
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
@@ -133,6 +135,20 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	@rm -f $(ECO_RESULTS)/eco_unroute.txt; round=1; \
+	while :; do \
+	  echo "eco: detailed routing, round $$round"; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
+	    ECO_UNROUTE=$(CURDIR)/$(ECO_RESULTS)/eco_unroute.txt && break; \
+	  log=$(ECO_LOGS)/eco_route_$$round.log; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	    echo "eco: detailed routing failed in round $$round (see $$log)"; exit 1; \
+	  fi; \
+	  echo "eco: round $$round stopped on DRT-1231 at: $$pins"; \
+	  echo "$$pins" >> $(ECO_RESULTS)/eco_unroute.txt; \
+	  round=$$((round + 1)); \
+	done
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
@@ -162,16 +178,17 @@ final-checks: $(STAMPS)/eco.done
 # The pair's grid drop reads the block's power from its finished run, so it comes last. Steps that
 # reach the pair's stamps (pair-final, signoff-pair, pair-grid-ir) never run side by side, since each
 # make rewrites the stamps' hashes. Targets joined by + share one make, so that their common
-# prerequisites run once. Each step writes its own log. Every step runs even when an earlier one
-# fails, and the target fails at the end if any did.
+# prerequisites run once. Each step writes its own log. A failed ECO or view stops the target at
+# once, since every later step needs them and would build them again side by side. Every step of the
+# waves runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_LOGS  = build/signoff_logs
 SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final" \
 	"signoff-pair,pair-timing+pair-views,pair-grid-ir"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	$(MAKE) --no-print-directory -j4 views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: failed: eco"; exit 1; }; \
+	$(MAKE) --no-print-directory -j4 views || { echo "signoff: failed: views"; exit 1; }; \
 	for wave in $(SIGNOFF_WAVES); do \
 	  for chain in $$wave; do \
 	    { for step in $$(echo $$chain | tr , ' '); do \

@@ -202,9 +202,6 @@ dict for {name pins} [pin_places $block] {
 global_route -end_incremental
 
 # ROUTING AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# eco_route.tcl routes, fills and writes 6_1_fill.odb in a session of its own, which the make recipe
+# can run again on this database.
+orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
