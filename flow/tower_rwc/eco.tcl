@@ -117,9 +117,21 @@ foreach name $leaf_names {
   if {$net eq "NULL"} {
     utl::error FLW 7501 "Clock net $name is not in the database."
   }
+  # Only the tree's leaf nets are split. Another listed net, such as the one that feeds a clock
+  # gate, keeps its sinks: moving a gate onto a leaf put a whole gated branch a leaf stage late and
+  # asked repair for 14,731 hold buffers (run release-1.0, first pass).
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    puts "ECO CLOCK: $name is not a leaf net of the tree and keeps its sinks"
+    continue
+  }
   lassign [far_group $net] group centre_x centre_y
   if {[llength $group] == 1} {
     set iterm [lindex $group 0]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      puts "ECO CLOCK: [[$iterm getInst] getName] is a clock gate and stays on $name"
+      continue
+    }
     set target [nearest_leaf $iterm [clock_source $net] $leaf_names]
     if {$target eq ""} {
       utl::error FLW 7502 "No other leaf of [clock_source $net] for [[$iterm getInst] getName]."
