@@ -64,8 +64,8 @@ The closure ECO repairs hold on the ``clk`` to ``aclk`` crossings with 30 ps of 
 than sign-off counts, because the two clocks reach each copy through different SoC branches. In run
 ``pair-clock-eco``, before that margin, the pair's own clock buffers clocked the ``aclk`` registers
 17.9 ps and the ``clk`` registers 7.8 ps later than the block's port model, which left a crossing +0.2 ps
-of hold at FF. In run ``clean-signoff`` no crossing is among the worst hold paths inside the pair: those
-are +8.0 ps (``clk``) and +10.1 ps (``aclk``) at FF, the same paths as in the block alone. The SoC must
+of hold at FF. In run ``release-1.0`` the worst hold inside the pair at FF is +7.1 ps, on the block's own
+worst path (into an SRAM data pin, an estimate on the typical SRAM view), as in the block alone. The SoC must
 still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
@@ -82,7 +82,7 @@ Insertion and port budgets
 ==========================
 
 Sign-off measures the mean clock arrival of each domain's registers on the routed macro (run
-``clean-signoff``, in ps). The SoC balances its tree so that its own registers arrive with these means.
+``release-1.0``, in ps). The SoC balances its tree so that its own registers arrive with these means.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +91,14 @@ Sign-off measures the mean clock arrival of each domain's registers on the route
      - ``clk`` mean
      - ``aclk`` mean
    * - SS
-     - 291.4
-     - 325.5
+     - 294.9
+     - 325.3
    * - TT
-     - 226.2
-     - 253.0
+     - 229.4
+     - 252.8
    * - FF
-     - 191.1
-     - 212.4
+     - 194.1
+     - 212.2
 
 Every port budget counts from the mean arrival of its domain (``-reference_pin`` in the hand-off SDC) and
 leaves the rest of the period outside the macro:
@@ -128,7 +128,7 @@ leaves the rest of the period outside the macro:
      - 0
 
 The stream budget assumes that the neighbour is another copy, which keeps its own side of the seam
-under 350 ps. The west and east port registers arrive within 6.6 ps of each other at SS, and no west register
+under 350 ps. The west and east port registers arrive within 6.3 ps of each other at SS (run ``release-1.0``), and no west register
 arrives after its east partner, so the seam does not depend on the row position.
 
 
@@ -191,10 +191,10 @@ VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resist
 at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
 with.
 
-The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``clean-signoff``), which
+The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``release-1.0``), which
 counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two 256x64 SRAMs, as the
 specification states. Its own static drop is 1.17% (8.2 mV) of the 1.5% share, and the pair's grid
-down to M7 reads 0.127% of the 0.5% share (run ``clean-signoff``).
+down to M7 reads 0.127% of the 0.5% share (run ``release-1.0``).
 
 
 Views
@@ -291,7 +291,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``clean-signoff`` the check gave, in ps, view minus routed macro:
+On the database of run ``release-1.0`` the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -304,21 +304,21 @@ On the database of run ``clean-signoff`` the check gave, in ps, view minus route
    * - SS
      - 0.0
      - 0.0
-     - -1.9
-     - -1.9
+     - -2.0
+     - -2.0
    * - TT
      - 0.0
      - 0.0
-     - -1.5
-     - -1.5
+     - -1.6
+     - -1.6
    * - FF
      - 0.0
      - 0.0
-     - -1.3
-     - -1.3
+     - -1.4
+     - -1.4
 
 Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
-models. The worst clock-to-output is ``north_index[2]`` rising at every corner, where both models read
+models. The worst clock-to-output is ``north_index[0]`` rising at every corner, where both models read
 a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``, up to 3.4 ps). Setup and
 hold agree within 0.1 ps, because the model and the check time the same paths with the same derates. No
 port path of the macro passes an SRAM, so none of these figures rests on the typical SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
@@ -365,29 +365,32 @@ its pin, so every stream port has a buffer and a wire of its own. Nothing lies b
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``clean-signoff``
-the seam has +548.6 ps of setup slack at SS and +67.3 ps of hold slack at FF. Inside the instances the
-worst setup slack is +18.5 ps at SS and the worst hold slack +8.0 ps at FF, on the block's own worst
+for a neighbour that launches at the same clock edge with no external delay. In run ``release-1.0``
+the seam has +551.1 ps of setup slack at SS and +67.4 ps of hold slack at FF. Inside the instances the
+worst setup slack is +22.5 ps at SS and the worst hold slack +7.1 ps at FF, on the block's own worst
 hold path (see the clocks above).
 
 ``make pair-views`` times the pair once more with each instance as its late and early models and
-compares the seam's worst slack with the flat figures. In run ``clean-signoff`` the views read 7.6 ps
+compares the seam's worst slack with the flat figures. In run ``release-1.0`` the views read 7.7 ps
 less setup and 5.2 ps more hold at SS, and 8.4 ps less setup and 4.7 ps more hold at FF, within the
 10 ps that the views are held to. A top that times its copies on the views therefore sees the seam within
 10 ps of flat timing.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'
-registers, which the views do not show. Output setup there reads -321.5 ps and input hold -263.0 ps at
-SS (run ``clean-signoff``), and the flat timing is the check that counts.
+registers, which the views do not show. Output setup there reads -319.2 ps and input hold -263.0 ps at
+SS (run ``release-1.0``), and the flat timing is the check that counts.
 
 
 Open items
 ==========
 
 - Sign-off of the pair ends OPEN on two 'tool:' rows of ``signoff/pending``, port slack (output setup
-  -321.5 ps, input hold -263.0 ps at SS) and IR drop (4.27%), in run ``clean-signoff``. ``make pair-timing`` and
-  ``make pair-grid-ir`` stand in and pass.
-- The clock pin slew at TT passes by 0.5 ps (59.5 ps against 60 on ``u_xbar.lane_data[50]``, run
-  ``clean-signoff``).
+  -319.2 ps, input hold -263.0 ps at SS) and IR drop (4.28%), in run ``release-1.0``. ``make pair-timing``
+  and ``make pair-grid-ir`` stand in and pass. ``signoff run --release`` of the pair fails on the same two
+  items.
+- The worst hold at FF, +7.1 ps in run ``release-1.0``, ends on an SRAM's data pin and rests on the
+  typical SRAM view; the worst between registers is +7.6 ps.
+- The clock pin slew at TT is 57.6 ps against 60 in run ``release-1.0`` (48.8 ps in run
+  ``release-clone``): the flow's tree differs from one clean checkout to the next, and so does this margin.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

@@ -231,3 +231,43 @@ standard cells and macros, without fill.
      - 0 (57,905 stock markers in 141 windows)
      - not measured
      - :doc:`15_clean_signoff`
+   * - release-clone
+     - e997bd2 on a clean clone; ``make signoff`` again at 47361f3 on its build
+     - flow to GDS, ECO (two routing rounds), views, whole sign-off run (SIGNOFF PASS, and PASS with ``--release``)
+     - +52.7
+     - 0
+     - +7.8
+     - 0
+     - 0 (20,907 stock markers)
+     - 17,522
+     - :doc:`16_release`
+   * - release-clone (pair)
+     - views of release-clone
+     - pair GDS, whole sign-off run (SIGNOFF OPEN, two 'tool:' rows; FAIL with ``--release``), flat and views timing
+     - +549.1 across the seam, +18.8 inside (flat)
+     - not measured
+     - +67.5 across the seam, +7.8 inside (flat)
+     - 0
+     - 0 (57,869 stock markers)
+     - not measured
+     - :doc:`16_release`
+   * - release-1.0
+     - 47361f3 on a clean clone; ``make signoff`` again at 45ad23c on its build
+     - flow to GDS, ECO (two routing rounds), views, whole sign-off run (SIGNOFF PASS, and PASS with ``--release``), hand-off set
+     - +49.2
+     - 0
+     - +7.1
+     - 0
+     - 0 (20,793 stock markers)
+     - 17,489
+     - :doc:`16_release`
+   * - release-1.0 (pair)
+     - views of release-1.0
+     - pair GDS, whole sign-off run (SIGNOFF OPEN, two 'tool:' rows), flat and views timing
+     - +551.1 across the seam, +22.5 inside (flat)
+     - not measured
+     - +67.4 across the seam, +7.1 inside (flat)
+     - 0
+     - 0 (57,891 stock markers)
+     - not measured
+     - :doc:`16_release`

@@ -8,57 +8,65 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc](runs/clean_signoff.png)
+![Routed tower_rwc](runs/release.png)
 
-The routed block of run `clean-signoff` (frozen RTL with the north port change, die 126.144 x 250.560 um):
-bank macros in the middle band with their pins facing the two channels, queue macros in the north
-corners, the lag array and code line in the south band, and the stream pins halfway up the south band on
-both edges.
+The routed block of run `release-1.0` (die 126.144 x 250.560 um): bank macros in the middle band with their pins
+facing the two channels, queue macros in the north corners, the lag array and code line in the south
+band, and the stream pins halfway up the south band on both edges.
+
+## Release 1.0
+
+Release 1.0 is commit 45ad23c. Its record is [runs/16_release.rst](runs/16_release.rst).
+
+- `tower_rwc` is signed off: SIGNOFF PASS (28 checks), and SIGNOFF PASS with `--release`, in run `release-1.0`.
+- `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows (below); `--release` fails on
+  them, since nothing may be open there.
+- The hand-off set comes from `make handoff HANDOFF_RUN=release-1.0` on that run's database; its manifest names
+  each file with the commit and run. Nothing of the set is committed.
 
 ## Status
 
-Figures below come from run `clean-signoff`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of
-commit f9fb121 with an empty `build/`, through the flow, the closure ECO, the views, both levels'
-sign-off and every own check in 2 h 34 min on eight threads. Its first pass showed faults in the order
-of `make signoff`'s steps. Once they were mended, the same clone ran `make signoff` again at commit
-0ff9430 on its build, whose flow, ECO and views were then up to date, and every step passed in 57 min
-(see [runs/15_clean_signoff.rst](runs/15_clean_signoff.rst)).
+Figures below come from run `release-1.0`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of
+commit 47361f3 with an empty `build/`, on eight threads. The flow ran to GDS in 66 min; the closure ECO
+then moved the dump clock gate onto a leaf net and was stopped. Commit 45ad23c mends that, and the same
+clone ran `make signoff` again at 45ad23c on its build, whose flow was up to date by content: the ECO
+(two routing rounds), the views, both levels' sign-off and every own check passed in 91 min. A second
+clean clone, run `release-clone` (commit e997bd2, second pass at 47361f3), signed the block off as well
+(see [runs/16_release.rst](runs/16_release.rst)).
 
 **`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (28 checks), and
-with `--release` SIGNOFF PASS (29 checks), on run `clean-signoff`. Every own check passes on the same
-database. The block is laid out from the frozen RTL (commit 415c454) with the north port's skid register
-(commits 22a108b and 509fedb), a die width on the 1.728 um track grid, output buffers placed after scan
+with `--release` SIGNOFF PASS (29 checks), on run `release-1.0`. Every own check passes on the same database.
+The block is laid out from the frozen RTL (commit 415c454) with the north port's skid register (commits
+22a108b and 509fedb), a die width on the 1.728 um track grid, output buffers placed after scan
 stitching, and the closure ECO's clock and hold repair.
 
 **`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN (26 checks pass), with two 'tool:' rows in
-`signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row). Flat
-timing (`make pair-timing`), the views against flat timing (`make pair-views`) and the grid drop with the
-block's feed points (`make pair-grid-ir`) stand in and pass.
-
-Release 1.0 has not been made.
+`signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row), both
+tried again in this run. Flat timing (`make pair-timing`), the views against flat timing (`make
+pair-views`) and the grid drop with the block's feed points (`make pair-grid-ir`) stand in and pass.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +52.9 ps (shift mode +285.8 ps) | `clean-signoff` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +8.0 ps | `clean-signoff` |
-| `north_ready` paths at SS on the routed block | >= 40 ps | +52.9 ps on sign-off parasitics (the block's worst setup path) | `clean-signoff` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `clean-signoff` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `clean-signoff` |
-| Cells | 100,000 in the limit file | 74,595 synthesized; 76,222 placed without fill | `clean-signoff` |
-| Utilization | 56% at the start | 56.13% at floorplan, 57.2% routed | `clean-signoff` |
-| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `clean-signoff` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 330.2 ps, 73.4 ps (clk alone 68.9), 6.2 ps on extracted parasitics (`tools/clock_report.tcl`) | `clean-signoff` |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 59.5 ps | `clean-signoff` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `clean-signoff` |
-| SLVT share | <= 35% of cells | 12.1% of 76,222 routed cells (`tools/slvt_share.py`) | `clean-signoff` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `clean-signoff` |
-| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.9 ps of 1,104 arcs a corner (`make check-views`) | `clean-signoff` |
-| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +548.6 ps at SS, hold +67.3 ps at FF; inside: setup +18.5 ps at SS, hold +8.0 ps at FF (`make pair-timing`) | `clean-signoff` |
-| Pair on the views against flat, across the seam | within 10 ps | -7.6 / +5.2 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `clean-signoff` |
-| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `clean-signoff` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `clean-signoff` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `clean-signoff` |
-| DRC, LVS, routing | clean | 0 judged markers (20,813 stock markers in 13 rules), LVS and routing pass | `clean-signoff` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +49.2 ps (shift mode +286.5 ps) | `release-1.0` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.1 ps into an SRAM data pin (an estimate, typical SRAM view); +7.6 ps between registers | `release-1.0` |
+| `north_ready` paths at SS on the routed block | >= 40 ps | +54.5 ps on sign-off parasitics | `release-1.0` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `release-1.0` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `release-1.0` |
+| Cells | 100,000 in the limit file | 74,595 synthesized; 75,794 placed without fill | `release-1.0` |
+| Utilization | 56% at the start | 56.13% at floorplan, 57.1% routed | `release-1.0` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `release-1.0` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 331.4 ps, 66.4 ps (clk alone 66.4), 6.3 ps on extracted parasitics (`tools/clock_report.tcl`) | `release-1.0` |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 57.6 ps | `release-1.0` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `release-1.0` |
+| SLVT share | <= 35% of cells | 12.2% of 75,794 routed cells (`tools/slvt_share.py`) | `release-1.0` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `release-1.0` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 2.0 ps of 1,104 arcs a corner (`make check-views`) | `release-1.0` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +551.1 ps at SS, hold +67.4 ps at FF; inside: setup +22.5 ps at SS, hold +7.1 ps at FF (`make pair-timing`) | `release-1.0` |
+| Pair on the views against flat, across the seam | within 10 ps | -7.7 / +5.2 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `release-1.0` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `release-1.0` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `release-1.0` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `release-1.0` |
+| DRC, LVS, routing | clean | 0 judged markers (20,793 stock markers), LVS and routing pass | `release-1.0` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
@@ -68,10 +76,15 @@ Open:
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in).
-- The clock pin slew at TT passes by 0.5 ps (59.5 ps on `u_xbar.lane_data[50]`), which the closure ECO's
-  leaf split left on the old leaf buffer.
-- Release 1.0: one more `make signoff` from a clean checkout of the commit that carries this record, then
-  `make handoff` on its result and `signoff run --release` on each level.
+- The flow is not repeatable from clone to clone from the clock tree on, so each clean checkout meets
+  the closure ECO with a different routed block. Two clean clones each stopped once in the ECO, on
+  faults that commits 47361f3 and 45ad23c mend; no clone has yet run `make signoff` through in one pass
+  at the release commit.
+- The worst hold at FF (+7.1 ps) ends on an SRAM's data pin and rests on the typical SRAM view; the
+  worst between registers is +7.6 ps.
+- The clock pin slew at TT is 57.6 ps against 60 (48.8 ps in run `release-clone`); the margin moves with
+  the tree, which differs between clean checkouts.
+- The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates.
 
 ## Layout of the repository
 
@@ -108,7 +121,7 @@ eight threads; on an otherwise idle machine of the earlier kind, at commit c3f49
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants of the block through sign-off |
 | `make synth` ... `make route`, `make final` | the block's flow to each stage and its GDS, in `build/tower_rwc` |
-| `make eco` | the closure ECO on the routed block, in the flow variant `eco`: clock leaves and balance, hold and slew repair, one routing pass |
+| `make eco` | the closure ECO on the routed block, in the flow variant `eco`: clock leaves and balance, hold and slew repair, then detailed routing in a session of its own, run again (up to four rounds) where the router stops on a pin without access |
 | `make views`, `make check-views` | the hand-off views and their comparison with the routed block (setup, hold, early and late clock-to-output at SS, TT and FF) |
 | `make handoff HANDOFF_RUN=RUN` | the hand-off set with its manifest, in `build/handoff` |
 | `make pair-final`, `make pair-early`, `make pair-test` | the pair's flow to GDS, its early check, its bench |
