@@ -24,7 +24,10 @@ proc nearest_register_net {x y source} {
     }
     lassign [[$iterm getInst] getLocation] register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
+    # Equal distances go to the first net name, so that the choice does not follow the order
+    # of the timer's register set.
+    if {$distance < $best_distance
+        || ($distance == $best_distance && [string compare [$net getName] [$best getName]] < 0)} {
       set best $net
       set best_distance $distance
     }
@@ -248,6 +251,11 @@ proc raise_branch {head} {
   return 1
 }
 
+proc compare_iterms {a b} {
+  return [string compare [[$a getInst] getName]/[[$a getMTerm] getName] \
+    [[$b getInst] getName]/[[$b getMTerm] getName]]
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -306,11 +314,12 @@ if {![info exists ::sram_clock_sources]} {
 
   # TREE SETTINGS
   # The step builds its clock_tree_synthesis call after this hook, and CTS_ARGS replaces the whole
-  # list. SLVT buffers took 34 ps off the register mean against LVT, and clusters of 30 gave one
-  # level less than the sizes the builder picks itself.
+  # list, so the cluster settings of config.mk are repeated here. SLVT buffers took 34 ps off the
+  # register mean against LVT.
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
     -buf_list $::clock_buffer -root_buf $::clock_buffer \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 60]
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 } else {
   # AFTER THE TREE
   dict for {name source} $::sram_clock_sources {
@@ -365,6 +374,21 @@ if {![info exists ::sram_clock_sources]} {
       incr raised
       estimate_parasitics -placement
     }
+    # A raise moves a whole stage, and the dump gate's registers came out 81.0 ps before the latest
+    # aclk register against the 80 ps skew target (run freeze-eco). A gate on its own branch whose
+    # registers then lead the mean by more than 10 ps goes back to the LVT flavour of its footprint,
+    # 8.5 ps slower at SS, where that keeps them within the late limit.
+    if {[string match ICG*_SL $master] && [mean_arrival $pins] < $clk_mean - 10} {
+      set slower [regsub {_SL$} $master _L]
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      estimate_parasitics -placement
+      if {[mean_arrival $pins] > $late_limit} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+      } else {
+        puts "[$inst getName] back to $slower"
+      }
+    }
     puts "[$inst getName] on its own branch, its registers at [format %.1f [mean_arrival $pins]] ps"
   }
 
@@ -382,7 +406,9 @@ if {![info exists ::sram_clock_sources]} {
       lappend north_pins [clock_pin [$inst getName]]
     }
   }
-  set head [own_branch north [lsort -unique $north_sinks] 2]
+  # The sinks go in the order of their instance names. own_branch takes the first sink's leaf as
+  # the branch point, and an order of object handles would follow their memory addresses.
+  set head [own_branch north [lsort -unique -command compare_iterms $north_sinks] 2]
   estimate_parasitics -placement
   set raised 0
   while {[max_arrival $north_pins] > $clk_mean - 5 && $raised < 4 && [raise_branch $head]} {

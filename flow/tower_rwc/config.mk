@@ -65,6 +65,9 @@ export PRE_CTS_TCL     = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL    = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST    = BUFx12_ASAP7_75t_L
+# Leaf clusters. clock.tcl passes them on, since its CTS_ARGS replace the step's own list.
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 60
 # Hold is repaired with 10 ps to spare, because the abutted pair timed flat reads hold inside
 # a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
