@@ -122,12 +122,11 @@ own-checks: $(STAMPS)/synth.done
 # CLOSURE ECO
 # The routed block is mended in a flow variant of its own, on the parasitics that the final report
 # extracted, and sign-off, the views and the final checks read that variant's database and GDS.
-# The clock leaf nets whose pin slew at TT comes near the limit are listed first, for the ECO to split.
+# clock_slew.tcl first stops the ECO where a clock pin is over the tree's slew target at TT.
 ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS     = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
 eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/clock_slew.tcl
 eco_settings = true
-ECO_ROUTE_ROUNDS = 4
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
@@ -135,20 +134,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	@rm -f $(ECO_RESULTS)/eco_unroute.txt; round=1; \
-	while :; do \
-	  echo "eco: detailed routing, round $$round"; \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$round \
-	    ECO_UNROUTE=$(CURDIR)/$(ECO_RESULTS)/eco_unroute.txt && break; \
-	  log=$(ECO_LOGS)/eco_route_$$round.log; \
-	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	  if [ -z "$$pins" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
-	    echo "eco: detailed routing failed in round $$round (see $$log)"; exit 1; \
-	  fi; \
-	  echo "eco: round $$round stopped on DRT-1231 at: $$pins"; \
-	  echo "$$pins" >> $(ECO_RESULTS)/eco_unroute.txt; \
-	  round=$$((round + 1)); \
-	done
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
@@ -167,6 +153,35 @@ final-checks: $(STAMPS)/eco.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(ECO_RESULTS)/6_final.odb
 	tools/slvt_share.py $(ECO_RESULTS)/6_final.v
 	tools/pass_through.py $(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory hold-margin
+
+# HOLD MARGIN
+# Hold at FF in each mode on sign-off's netlist and FF parasitics of the block: at least 5 ps into
+# registers and 20 ps into the SRAMs, whose Liberty is a typical view only. It reads the block's
+# finished sign-off run, so in make signoff it follows signoff-block.
+HOLD_MARGIN_RUN  ?= build/signoff/$(DESIGN)
+HOLD_MARGIN_OUT   = $(WORK_HOME)/hold_margin
+hold_margin_inputs = NETLIST=$(HOLD_MARGIN_RUN)/layout/final.v SPEF=$(HOLD_MARGIN_RUN)/parasitics/FF.spef \
+	LIB_FILES="$(view_libs_ff)" REGISTER_FLOOR=5 SRAM_FLOOR=20
+
+.PHONY: hold-margin
+hold-margin:
+	@mkdir -p $(HOLD_MARGIN_OUT)
+	@status=0; for mode in func shift; do \
+	  $(hold_margin_inputs) MODE=$$mode sta -no_init -no_splash -threads 4 -exit tools/hold_margin.tcl \
+	    > $(HOLD_MARGIN_OUT)/$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|HOLD MARGIN)' $(HOLD_MARGIN_OUT)/$$mode.log || { tail -5 $(HOLD_MARGIN_OUT)/$$mode.log; status=1; }; \
+	done; exit $$status
+	$(hold_margin_inputs) WORK=$(HOLD_MARGIN_OUT)/case tests/cases/hold_margin/run.sh
+
+# STAGE DIGESTS
+# SHA-256 of every stage's database and of the block's GDS, in build/stage_digests.txt, so that two
+# builds of one commit can be compared stage by stage (tools/stage_digest.py leaves the GDS dates out).
+.PHONY: stage-digests
+stage-digests:
+	tests/cases/stage_digest/run.sh
+	tools/stage_digest.py $(sort $(wildcard $(RESULTS)/*.odb)) $(sort $(wildcard $(ECO_RESULTS)/*.odb)) \
+	  $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds | sed 's| $(WORK_HOME)/| |' | tee build/stage_digests.txt
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. The block's
@@ -203,6 +218,7 @@ signoff:
 	    [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
 	  done; \
 	done; \
+	$(MAKE) --no-print-directory stage-digests > $(SIGNOFF_LOGS)/stage-digests.log 2>&1 || failed="$$failed stage-digests"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

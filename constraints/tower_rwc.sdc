@@ -26,6 +26,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# HOLD GUARD BAND INTO THE SRAMS
+# The same typical view gives the SRAMs' hold values at FF, so the closure ECO repairs every SRAM
+# input to at least 20 ps of hold at FF over the 10 ps uncertainty here, against 5 ps between
+# registers, and tools/hold_margin.tcl holds the routed block to both (doc/integration.rst).
+
 # DRIVERS AND LOADS
 # Timing models count a driving cell on a clock port into every arc, so the views are written with ideal clock ports.
 if {[info exists timing_model_views]} {

@@ -68,6 +68,14 @@ of hold at FF. In run ``release-1.0`` the worst hold inside the pair at FF is +7
 worst path (into an SRAM data pin, an estimate on the typical SRAM view), as in the block alone. The SoC must
 still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
+Hold at FF carries margin in the macro: at least 5 ps between registers and at least 20 ps into every
+SRAM input pin, which ``make hold-margin`` (``tools/hold_margin.tcl``) holds on sign-off's netlist and FF
+parasitics in both modes. The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
+only, so its hold values at FF are an estimate. The closure ECO repairs registers with 15 ps of margin
+and the SRAM inputs to 30 ps (15 ps more hold uncertainty at their clock pins), so that routing the ECO
+may cost up to 10 ps without either floor being missed. The same guard band is stated in the comments
+of ``constraints/tower_rwc.sdc``.
+
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
 stream row, and every west register is clocked ahead of its east partner. The north port registers have
 a branch of their own that arrives ahead of the register mean. ``aclk`` is balanced to ``clk`` inside the

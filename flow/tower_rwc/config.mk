@@ -65,9 +65,15 @@ export PRE_CTS_TCL     = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL    = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST    = BUFx12_ASAP7_75t_L
-# Leaf clusters. clock.tcl passes them on, since its CTS_ARGS replace the step's own list.
-export CTS_CLUSTER_SIZE     = 30
-export CTS_CLUSTER_DIAMETER = 60
+# Leaf clusters. clock.tcl passes them on, since its CTS_ARGS replace the step's own list. The tree is
+# built for 54 ps of clock pin slew at TT on the routed block, a tenth under sign-off's 60. From one
+# placement, with clock wires estimated from global routing at TT, clusters of 30 sinks within 60 um
+# had a leaf pin at 75.5 ps (57.6 to 59.5 ps once routed, in earlier runs), 24 and 50 um 65.3 ps,
+# 20 and 40 um 61.4 ps, 16 and 35 um 53.4 ps, and 20 and 30 um 42.7 ps, with the lowest clk mean
+# (330.3 ps at SS against 335.8) and the fewest hold buffers (4,521 against 4,855) of the five
+# (run cts-clusters).
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 30
 # Hold is repaired with 10 ps to spare, because the abutted pair timed flat reads hold inside
 # a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
