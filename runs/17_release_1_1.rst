@@ -45,3 +45,73 @@ out by the same comparison:
 The fix sorts the north sinks by instance and pin name (``compare_iterms``) and breaks ties in
 ``nearest_register_net`` by net name. Two runs of the clock step on one placed database at the fixed
 ``clock.tcl`` (four threads each) then gave ``4_1_cts.odb`` equal byte for byte.
+
+Run ``clone-1f33eb8`` (the rebuild that the release was measured against)
+=========================================================================
+
+A clean clone of 1f33eb8 ran ``make signoff`` on eight threads in one pass in 163 minutes. The flow's
+hold repair inserted 4,840 and 341 buffers. The ECO kept the dump gate on its net, moved
+``u_queue.word[1][61]`` from ``clknet_leaf_53_clk_regs`` to ``clknet_leaf_54_clk_regs``, split
+``clknet_leaf_67_clk_regs`` and inserted 495 hold buffers, repaired with 10 ps of margin. Its first
+detailed routing round stopped on DRT-1231 at the SE pins of ``u_dump.dump_q[411]`` and
+``u_dump.dump_i[226]``, and the second round routed. ``tower_rwc`` SIGNOFF PASS (28 checks): setup
++55.9 ps at SS (``north_ready`` to ``u_queue.north_index[8]``), hold +3.4 ps at FF
+(``u_lags.counted_i[7]`` to the SI pin of ``u_lags.sample_i[7]``), clock pin slew 58.7 ps at TT
+(``u_xbar.lane_data[50]``). ``tower_rwc_pair`` OPEN on ``ir`` and ``slack``; the flat pair's hold inside
+the instances +4.0 ps at FF. Against run ``release-1.0`` of the same commit (setup +49.2, hold +7.1,
+slew 57.6, pair inside hold +7.1) the block moved by up to 6.7 ps, and of the 10 ps of hold margin that
+the ECO repaired to, 3.4 ps were left after routing.
+
+Run ``cts-clusters`` (leaf clusters for the slew target)
+========================================================
+
+Sign-off's clock pin slew at TT had been 57.6 to 59.5 ps on routed blocks against the 60 ps limit, and
+the ECO mended it by moving sinks and splitting leaf nets. The target is now 54 ps from the tree alone.
+From the placed database of run ``cts-twins``, the clock step ran with five leaf cluster settings (four
+threads each), and each tree was globally routed and timed at TT with the wires' parasitics estimated
+from the global routes (placement estimates read the worst pin of the same trees 11 to 17 ps lower):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, diameter
+     - Worst clock pin at TT (ps)
+     - Its net
+     - Latest register at TT (ps)
+     - ``clk`` mean at SS (ps)
+     - Hold buffers
+   * - 30, 60 um (1f33eb8)
+     - 75.5
+     - a leaf with an SRAM neighbour (``u_queue.word[1][61]``)
+     - 312.9
+     - 335.8
+     - 4,855
+   * - 24, 50 um
+     - 65.3
+     - a leaf of ``u_lags``
+     - 311.7
+     - 335.9
+     - 4,753
+   * - 20, 40 um
+     - 61.4
+     - a leaf beside SRAM bank 3
+     - 310.1
+     - 336.3
+     - 5,065
+   * - 16, 35 um
+     - 53.4
+     - a leaf of ``u_lags``
+     - 315.8
+     - 333.0
+     - 4,779
+   * - 20, 30 um
+     - 42.7 on a leaf; 48.6 on the net that feeds three lane clock gates
+     - leaf of ``u_banks``
+     - 308.9
+     - 330.3
+     - 4,521
+
+The estimate from global routes reads high: the pin that routed at 57.6 to 58.7 ps in earlier runs
+(``u_xbar.lane_data[50]``) reads 66.0 ps here. Clusters of 20 sinks within 30 um gave the lowest slew,
+the earliest latest register, the lowest mean and the fewest hold buffers, and are the release's
+setting (``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` in ``flow/tower_rwc/config.mk``).

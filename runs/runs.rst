@@ -271,3 +271,33 @@ standard cells and macros, without fill.
      - 0 (57,891 stock markers)
      - not measured
      - :doc:`16_release`
+   * - clone-1f33eb8
+     - 1f33eb8 on a clean clone
+     - flow to GDS, ECO (a sink moved, a leaf net split, 495 hold buffers, two routing rounds after DRT-1231), views, whole sign-off run (SIGNOFF PASS), own checks; one pass in 163 min
+     - +55.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - not measured
+     - :doc:`17_release_1_1`
+   * - cts-twins
+     - 1f33eb8 on two clean clones; 4eaeec2 twice on one placement
+     - clock tree (databases compared object by object)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`
+   * - cts-clusters
+     - 4eaeec2 with five leaf cluster settings
+     - clock tree, global route for the TT clock pin slew
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`
