@@ -115,3 +115,95 @@ The estimate from global routes reads high: the pin that routed at 57.6 to 58.7 
 (``u_xbar.lane_data[50]``) reads 66.0 ps here. Clusters of 20 sinks within 30 um gave the lowest slew,
 the earliest latest register, the lowest mean and the fewest hold buffers, and are the release's
 setting (``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` in ``flow/tower_rwc/config.mk``).
+
+Runs ``release-1.1`` and ``release-1.1-twin`` (two clean clones of 9902ca2)
+==========================================================================
+
+Two fresh clones of commit 9902ca2, each with ``build/`` a link to an empty folder of its own, ran
+``make signoff SIGNOFF_RECORD=--record NUM_CORES=7`` with an empty HOME: ``release-1.1`` from 14:27,
+``release-1.1-twin`` from 15:34. So that no two detailed routing sessions ran at once (each peaks at
+24 GB of the machine's 47), the twin's routing session was held stopped (SIGSTOP) from its start at
+16:23 until the first clone's ECO had stopped, at 17:43.
+
+Flow of ``release-1.1``
+-----------------------
+
+Synthesis to GDS took 143 minutes on seven threads, 79 of them in detailed routing (25.0 GB at its
+peak; 22,840 violations after the first pass, 0 after the seventh). Global routing took 16 minutes and
+the clock step 14. The clock step hung the six SRAM clock pins on leaf nets, gave SRAM bank 3 and both
+queue SRAMs branches of their own, and put the ``clk`` mean at 330.3 ps at SS (335.8 ps at 1f33eb8); its
+hold repair inserted 4,521 buffers, and global routing's 498.
+
+On the routed block with the flow's parasitics (before the ECO):
+
+- The worst clock pin slew at TT is 40.1 ps (``u_banks.slot_data[51]`` on ``clknet_leaf_94_clk_regs``),
+  against 57.6 to 59.5 ps at the release before and 54 ps as the target, with no tree edit.
+- ``tools/clock_report.tcl``: insertion 324.0 ps (331.4 in run ``release-1.0``), west and east port
+  registers within 7.0 ps, no north port register after the ``clk`` mean; but the ``clk`` skew is
+  80.7 ps against the 80 ps target (66.4 in run ``release-1.0``). The earliest register is
+  ``u_dump.dump_q[464]``, which the tree builder hung on ``clknet_3_5_0_u_dump.dump_clk``, a net that
+  also feeds the dump tree's leaf buffers, 27 ps ahead of the other dump registers at SS. The clock
+  step now moves such a register to the nearest leaf under that net (the commit after 9902ca2, judged
+  at the clock step only; see below).
+- The flow's own report reads setup +44.0 ps at SS.
+
+The closure ECO of ``release-1.1``
+---------------------------------
+
+The clock slew guard passed (40.1 ps). No sink was moved, no leaf net split and no clock cell changed.
+Hold repair, with 15 ps of margin between registers and 30 ps into the SRAM inputs, found 4,565
+endpoints short (worst -22.1 ps with the raised uncertainties) and inserted 5,107 buffers, after which
+the worst was +15.0 ps. The flow's own repair had stopped at its 10 ps margin, so every endpoint
+between 10 and 15 ps was repaired here, on the routed block. 5,108 new or resized cells were legalized
+with a free site on each side and 4,811 nets unrouted. Detailed routing then passed its first two
+iterations (3,559 and 535 violations) and stopped in the third::
+
+   [ERROR DRT-1231] Pin u_regs.reg_rate\[13\]$_SDFFE_PN0P_/D does not have access point
+
+``make signoff`` stopped there, as it now should, after 190 minutes; nothing later ran. The pin's net
+(``_041708_``, from ``_100834_``, an OA211x2 that abuts the flop) was not touched by the ECO and kept its
+wires, and no new cell stands within 1 um of the flop. Padding the new cells therefore does not reach
+the cause: the router had to rip the net up in a repair iteration, for a violation nearby, and found
+no access point on a pin whose own wires it had just removed while the wires of the nets around it
+stayed. That is the "old wires of neighbouring nets kept over the access" of the closure ECO, and it
+grows with the number of nets that the ECO reroutes (4,811 here against some 1,000 with 495 buffers).
+The next run of the ECO is to take both parts of the cure: hold repair moved into the flow (its margin
+raised to that of the ECO, so that the ECO repairs only what routing costs), and a pin access check on
+the ECO's placed database before routing, with the nets over each pin that has no access point
+unrouted first. Neither has been run yet.
+
+Run ``cts-leaf-fix`` (a register above the leaves)
+==================================================
+
+From the placed database of run ``release-1.1``, the clock step ran again (four threads) with the
+change to ``flow/tower_rwc/clock.tcl`` that moves a register off a tree net that also feeds tree
+buffers. It moved one register, ``u_dump.dump_q[464]``, from ``clknet_3_5_0_u_dump.dump_clk`` to
+``clknet_leaf_22_u_dump.dump_clk``; every other line of the step's log agreed with ``release-1.1``
+(``clk`` mean 330.3 ps, the same branches), and hold repair inserted 4,517 buffers against 4,521.
+With placement parasitics at SS, no derates, the ``clk`` register clock pins spread over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Earliest pin
+   * - ``release-1.1`` (9902ca2)
+     - 282.0
+     - 361.0
+     - 335.3
+     - 78.9
+     - ``u_dump.dump_q[464]``
+   * - ``cts-leaf-fix``
+     - 304.4
+     - 361.0
+     - 335.2
+     - 56.6
+     - ``u_banks.bank3.u_macro/clk``
+
+The routed tree of ``release-1.1`` read 80.7 ps of ``clk`` skew in ``tools/clock_report.tcl`` against
+78.9 here, so the change is expected to bring the routed skew under the 80 ps target; it has not yet
+been routed.

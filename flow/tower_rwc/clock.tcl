@@ -256,6 +256,31 @@ proc compare_iterms {a b} {
     [[$b getInst] getName]/[[$b getMTerm] getName]]
 }
 
+proc compare_nets {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# The leaf nets under a tree net: those that feed no further tree buffer.
+proc leaf_nets_below {net} {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set below 1
+      lappend leaves {*}[leaf_nets_below $output]
+    }
+  }
+  if {!$below} {
+    return [list $net]
+  }
+  return $leaves
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -334,6 +359,50 @@ if {![info exists ::sram_clock_sources]} {
     puts "Clock of $name hung on [$net getName]"
   }
   unset ::sram_clock_sources
+
+  # SINKS ABOVE THE LEAVES
+  # The builder can hang a register on a tree net that also feeds tree buffers, a level or more
+  # above the leaves: u_dump.dump_q[464] sat on clknet_3_5_0 of the dump gate's tree, 27 ps ahead of
+  # the other dump registers at SS, and set the clk skew at 80.7 ps against 80 (run release-1.1).
+  # Each such register moves to the leaf under that net whose buffer is nearest, in name order.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set feeds_buffers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set feeds_buffers 1
+      }
+    }
+    if {!$feeds_buffers || [llength $registers] == 0} {
+      continue
+    }
+    set leaves [lsort -command compare_nets [leaf_nets_below $net]]
+    foreach iterm [lsort -command compare_iterms $registers] {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts "Clock of [[$iterm getInst] getName] moved from [$net getName] to the leaf [$best getName]"
+    }
+  }
 
   # The targets are nominal arrivals, so the derates stay off until the constraints are read again.
   unset_timing_derate
