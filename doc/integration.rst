@@ -68,9 +68,10 @@ of hold at FF. In run ``release-1.0`` the worst hold inside the pair at FF is +7
 worst path (into an SRAM data pin, an estimate on the typical SRAM view), as in the block alone. The SoC must
 still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
-Hold at FF carries margin in the macro: at least 5 ps between registers and at least 20 ps into every
-SRAM input pin, which ``make hold-margin`` (``tools/hold_margin.tcl``) holds on sign-off's netlist and FF
-parasitics in both modes. The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
+The flow since release 1.0 builds hold margin at FF into the macro: at least 5 ps between registers and
+at least 20 ps into every SRAM input pin, which ``make hold-margin`` (``tools/hold_margin.tcl``) holds on
+sign-off's netlist and FF parasitics in both modes. The block of release 1.0 predates it (see the open
+items). The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
 only, so its hold values at FF are an estimate. The closure ECO repairs registers with 15 ps of margin
 and the SRAM inputs to 30 ps (15 ps more hold uncertainty at their clock pins), so that routing the ECO
 may cost up to 10 ps without either floor being missed. The same guard band is stated in the comments
@@ -400,5 +401,10 @@ Open items
 - The worst hold at FF, +7.1 ps in run ``release-1.0``, ends on an SRAM's data pin and rests on the
   typical SRAM view; the worst between registers is +7.6 ps.
 - The clock pin slew at TT is 57.6 ps against 60 in run ``release-1.0`` (48.8 ps in run
-  ``release-clone``): the flow's tree differs from one clean checkout to the next, and so does this margin.
+  ``release-clone``), on a tree that differed from one clean checkout to the next. The flow since then
+  repeats from clone to clone and its tree reads 40.1 ps (run ``release-1.1``), but its closure ECO stops
+  on a pin without access in detailed routing, so no block of it is signed off or handed off yet.
+- The hold floors of the macro (5 ps between registers, 20 ps into the SRAMs, above) are what the flow
+  since release 1.0 repairs to; the released block of run ``release-1.0`` has +7.6 ps between registers
+  and +7.1 ps into an SRAM data pin, under the 20 ps guard band.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

@@ -301,3 +301,23 @@ standard cells and macros, without fill.
      - n/a
      - not measured
      - :doc:`17_release_1_1`
+   * - release-1.1
+     - 9902ca2 on a clean clone
+     - flow to GDS in 143 min; the ECO (5,107 hold buffers, no tree edit) stopped in detailed routing on DRT-1231
+     - +44.0 (flow's report, before the ECO)
+     - 0 (flow's report)
+     - not measured
+     - 0
+     - not measured
+     - not measured
+     - :doc:`17_release_1_1`
+   * - release-1.1-twin
+     - 9902ca2 on a second clean clone
+     - stages compared byte for byte with release-1.1 (see the record for how far it ran before the record was written)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`

@@ -14,6 +14,24 @@ The routed block of run `release-1.0` (die 126.144 x 250.560 um): bank macros in
 facing the two channels, queue macros in the north corners, the lag array and code line in the south
 band, and the stream pins halfway up the south band on both edges.
 
+## Toward release 1.1 (not released)
+
+Release 1.0 below stays the signed-off release. The flow at commit 9902ca2 is the candidate for 1.1;
+its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst). Two clean clones of it ran `make
+signoff` in runs `release-1.1` and `release-1.1-twin`:
+
+- The flow now repeats: the clock step sorted a list by object address (the north port branch), and with
+  that fixed the two clones' databases are equal byte for byte at every stage that both reached (see the
+  record for the list and their SHA-256).
+- The tree meets the slew target by itself: clusters of 20 sinks within 30 um give a worst clock pin slew
+  of 40.1 ps at TT on the routed block (target 54, limit 60) and 324.0 ps of insertion, and the ECO no
+  longer edits the tree.
+- Not closed: the closure ECO of `release-1.1` stopped in detailed routing on DRT-1231 (a flop's D pin
+  with no access point, on a net that the ECO had not touched), after repairing hold with its new
+  margins (5,107 buffers); so neither clone has signed off, and nothing of 1.1 is released. The `clk`
+  skew of that tree is 80.7 ps against 80 (one dump register hung above the leaves); the clock step now
+  moves such registers to a leaf, judged at the clock step only.
+
 ## Release 1.0
 
 Release 1.0 is commit 45ad23c. Its record is [runs/16_release.rst](runs/16_release.rst).
@@ -76,14 +94,14 @@ Open:
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in).
-- The flow is not repeatable from clone to clone from the clock tree on, so each clean checkout meets
-  the closure ECO with a different routed block. Two clean clones each stopped once in the ECO, on
-  faults that commits 47361f3 and 45ad23c mend; no clone has yet run `make signoff` through in one pass
-  at the release commit.
+- The released block (1.0) came from a flow that did not repeat from clone to clone from the clock tree
+  on. The flow since 4eaeec2 repeats through every stage that two clones reached (runs
+  `release-1.1` and `release-1.1-twin`), but its closure ECO stops on DRT-1231 (above), so no block of
+  the repeatable flow is signed off yet.
 - The worst hold at FF (+7.1 ps) ends on an SRAM's data pin and rests on the typical SRAM view; the
-  worst between registers is +7.6 ps.
-- The clock pin slew at TT is 57.6 ps against 60 (48.8 ps in run `release-clone`); the margin moves with
-  the tree, which differs between clean checkouts.
+  worst between registers is +7.6 ps. The 1.1 flow repairs to 5 ps between registers and 20 ps into the
+  SRAMs after routing (`make hold-margin` checks both), but no routed block of it has been measured.
+- The clock pin slew at TT is 57.6 ps against 60 on the released block; the 1.1 tree gives 40.1 ps.
 - The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates.
 
 ## Layout of the repository
@@ -121,7 +139,7 @@ eight threads; on an otherwise idle machine of the earlier kind, at commit c3f49
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants of the block through sign-off |
 | `make synth` ... `make route`, `make final` | the block's flow to each stage and its GDS, in `build/tower_rwc` |
-| `make eco` | the closure ECO on the routed block, in the flow variant `eco`: clock leaves and balance, hold and slew repair, then detailed routing in a session of its own, run again (up to four rounds) where the router stops on a pin without access |
+| `make eco` | the closure ECO on the routed block, in the flow variant `eco`: a guard on the tree's clock pin slew at TT (54 ps), slew, setup and hold repair with the tree left as built, new and resized cells a site clear of their neighbours, then one round of detailed routing in a session of its own |
 | `make views`, `make check-views` | the hand-off views and their comparison with the routed block (setup, hold, early and late clock-to-output at SS, TT and FF) |
 | `make handoff HANDOFF_RUN=RUN` | the hand-off set with its manifest, in `build/handoff` |
 | `make pair-final`, `make pair-early`, `make pair-test` | the pair's flow to GDS, its early check, its bench |
@@ -130,6 +148,8 @@ eight threads; on an otherwise idle machine of the earlier kind, at commit c3f49
 | `make pair-grid-ir` | the pair grid's static drop with the block current at its feed points (`tools/pair_grid_ir.py`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check, with each step's log in `build/signoff_logs` |
 | `make early`, `make check-floorplan`, `make own-checks`, `make final-checks` | CI's checks, and the own checks of the routed block |
+| `make hold-margin` | hold at FF in both modes on sign-off's netlist and parasitics: at least 5 ps into registers and 20 ps into SRAM inputs (`tools/hold_margin.tcl`; part of `make final-checks`) |
+| `make stage-digests` | SHA-256 of each stage's database and of the GDS without its dates, in `build/stage_digests.txt` (`tools/stage_digest.py`; the last step of `make signoff`) |
 | `make feed-points` | regenerates `signoff/tower_rwc_feed.toml` from the floorplan |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
