@@ -4,25 +4,7 @@
 # an instance, and SRAM_FLOOR (20 ps) into the SRAMs, whose Liberty is a typical view only.
 # It reads sign-off's netlist and FF parasitics of the block, so its figures are sign-off's.
 #   MODE=func NETLIST=... SPEF=... LIB_FILES="..." sta -no_init -exit tools/hold_margin.tcl
-proc require {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file isfile $path]} {
-    puts "FAIL no file $path"
-    exit 2
-  }
-  return $path
-}
-
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 set mode [require MODE]
 set netlist [require_file [require NETLIST]]

@@ -1,29 +1,4 @@
-proc require {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file isfile $path]} {
-    puts "FAIL no file $path"
-    exit 2
-  }
-  return $path
-}
-
-proc optional {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 # INPUTS
 # With BLOCK_VIEW set, each instance is the block's late and early timing model instead of its
