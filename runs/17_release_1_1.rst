@@ -207,3 +207,44 @@ With placement parasitics at SS, no derates, the ``clk`` register clock pins spr
 The routed tree of ``release-1.1`` read 80.7 ps of ``clk`` skew in ``tools/clock_report.tcl`` against
 78.9 here, so the change is expected to bring the routed skew under the 80 ps target; it has not yet
 been routed.
+
+.. image:: release_1_1_flow.png
+
+The routed block of run ``release-1.1`` before the ECO (``6_final.odb`` of the flow), drawn by
+``tools/layout_picture.tcl``.
+
+Stage databases of ``release-1.1`` and ``release-1.1-twin``
+-----------------------------------------------------------
+
+When this record was written the twin had run through the flow's final database (``6_final.odb``)
+and was in its final report; its GDS and its ECO had not been written yet, so the comparison stops at
+``6_final.odb``. Every stage database that both clones wrote is equal byte for byte. SHA-256 of each
+(``tools/stage_digest.py``; a database holds no date and no path of the checkout, so it is hashed as
+written; a GDS would be hashed with its BGNLIB and BGNSTR dates read as zeros), under
+``build/tower_rwc/results/asap7/tower_rwc/base/``::
+
+   f9acf67116476f49d0a3f61d77d33710817da06790f7ab92461d0e8d37637137  1_synth.odb
+   72ca5286982c4f8d5a074d6779d86256101c7e49eac9fba9ed098a2106fe8320  2_1_floorplan.odb
+   72ca5286982c4f8d5a074d6779d86256101c7e49eac9fba9ed098a2106fe8320  2_2_floorplan_macro.odb
+   57e1b0add45a4f257987811b6bdc441a01b596d1b9dbb8e0a46c3b6692926cf5  2_3_floorplan_tapcell.odb
+   19248379a8c5db7d5ae5850512596385ab6f8f9125fe252187bae9c5133e4c24  2_4_floorplan_pdn.odb
+   19248379a8c5db7d5ae5850512596385ab6f8f9125fe252187bae9c5133e4c24  2_floorplan.odb
+   19248379a8c5db7d5ae5850512596385ab6f8f9125fe252187bae9c5133e4c24  3_1_place_gp_skip_io.odb
+   19248379a8c5db7d5ae5850512596385ab6f8f9125fe252187bae9c5133e4c24  3_2_place_iop.odb
+   919258d8fb31d20cd34d1e84db88b08e5e6c838794e87587f25cffa9eeb93bf5  3_3_place_gp.odb
+   2c085ae595ddfa6520be4217d0a524bd829630c909751ba3632ccd98372676e2  3_4_place_resized.odb
+   566051fb18ab1dafe333209dff30652be6be9bd75deddfea3e4a864549d3cea5  3_5_place_dp.odb
+   566051fb18ab1dafe333209dff30652be6be9bd75deddfea3e4a864549d3cea5  3_place.odb
+   84a8c00c4876ff001be1503887406f69c71a1bba3ab0c676293440c240aadb24  4_1_cts.odb
+   84a8c00c4876ff001be1503887406f69c71a1bba3ab0c676293440c240aadb24  4_cts.odb
+   216267cee94d4987b94592240eecf732fb73d9559458c86cb19517a2d1e304e1  5_1_grt.odb
+   bedd91bd3b59d91f631ca3f6219037798f0dc5f2fdbfb8a26eec03611d59aaf8  5_2_route.odb
+   328a75af5a9af7854da6959c0e8682d93e740561e609ff38028d53a75315272d  5_3_fillcell.odb
+   328a75af5a9af7854da6959c0e8682d93e740561e609ff38028d53a75315272d  5_route.odb
+   328a75af5a9af7854da6959c0e8682d93e740561e609ff38028d53a75315272d  6_1_fill.odb
+   e77e4875ee9100469c8a9232796c6d65cc773503d4efbe777b40eaf4b5fd1dc3  6_final.odb
+
+The twin's detailed routing went through the same violation counts in every iteration (22,840,
+2,462, 1,374, 21, 2, 2, 0). The flow is therefore repeatable from one clean checkout to the next at
+a fixed thread count (seven here; the clock step gave the same database at four), through detailed
+routing. Not shown yet: the GDS of the two clones, the ECO's databases, and a sign-off of either.
