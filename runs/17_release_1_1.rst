@@ -216,9 +216,10 @@ The routed block of run ``release-1.1`` before the ECO (``6_final.odb`` of the f
 Stage databases of ``release-1.1`` and ``release-1.1-twin``
 -----------------------------------------------------------
 
-When this record was written the twin had run through the flow's final database (``6_final.odb``)
-and was in its final report; its GDS and its ECO had not been written yet, so the comparison stops at
-``6_final.odb``. Every stage database that both clones wrote is equal byte for byte. SHA-256 of each
+When this record was written the twin had run through the flow's GDS and was starting its ECO, so
+the comparison stops at the flow's ``6_final.gds``. Every stage database that both clones wrote is
+equal byte for byte, and the two GDS files are equal once their dates are left out (their bytes differ
+only there). SHA-256 of each
 (``tools/stage_digest.py``; a database holds no date and no path of the checkout, so it is hashed as
 written; a GDS would be hashed with its BGNLIB and BGNSTR dates read as zeros), under
 ``build/tower_rwc/results/asap7/tower_rwc/base/``::
@@ -247,4 +248,8 @@ written; a GDS would be hashed with its BGNLIB and BGNSTR dates read as zeros), 
 The twin's detailed routing went through the same violation counts in every iteration (22,840,
 2,462, 1,374, 21, 2, 2, 0). The flow is therefore repeatable from one clean checkout to the next at
 a fixed thread count (seven here; the clock step gave the same database at four), through detailed
-routing. Not shown yet: the GDS of the two clones, the ECO's databases, and a sign-off of either.
+routing and the GDS. The flow's GDS of both clones, with its dates read as zeros::
+
+   7d658011b83958cb0ce4ec7c0e951ae3d60ff24471662602b4d1a0a8491008a6  6_final.gds
+
+Not shown yet: the ECO's databases and GDS, and a sign-off of either clone.

@@ -313,7 +313,7 @@ standard cells and macros, without fill.
      - :doc:`17_release_1_1`
    * - release-1.1-twin
      - 9902ca2 on a second clean clone
-     - flow to 6_final.odb; all 20 stage databases equal to release-1.1 byte for byte (GDS and ECO not reached when recorded)
+     - flow to 6_final.odb; all 20 stage databases equal to release-1.1 byte for byte and the flow's GDS equal without its dates (ECO not reached when recorded)
      - n/a
      - n/a
      - n/a
