@@ -575,6 +575,17 @@ if {![info exists ::sram_clock_sources]} {
   source $::env(BLOCK_SDC_FILE)
   set_propagated_clock [all_clocks]
 
+  # HOLD GUARD INTO THE SRAMS
+  # The closure ECO repairs every SRAM input to 20 ps over the hold that registers get, because the
+  # SRAM Liberty is a typical view only (constraints/tower_rwc.sdc). Repair here counts the same
+  # 15 ps more hold uncertainty at the SRAM clock pins. The stage's constraints keep it, so the
+  # repair after global routing counts it too.
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
+  if {[llength $sram_clock_pins] != 6} {
+    utl::error FLW 7311 "Found [llength $sram_clock_pins] SRAM clock pins, not 6."
+  }
+  set_clock_uncertainty -hold 25 $sram_clock_pins
+
   estimate_parasitics -placement
   repair_timing_helper
   detailed_placement

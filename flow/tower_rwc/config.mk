@@ -74,9 +74,12 @@ export CTS_BUF_LIST    = BUFx12_ASAP7_75t_L
 # (run cts-clusters).
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
-# Hold is repaired with 10 ps to spare, because the abutted pair timed flat reads hold inside
-# a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 15 ps to spare, the closure ECO's own margin between registers, so that
+# the ECO repairs only what routing takes. Repaired here with 10 ps, a clean clone of 1f33eb8 read
+# +3.4 ps at sign-off (run clone-1f33eb8), and the ECO of run release-1.1 found 4,565 endpoints
+# under its 15 ps on the routed block and inserted 5,107 buffers (runs/17_release_1_1.rst).
+# The abutted pair timed flat reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
