@@ -59,11 +59,18 @@ if tools/check_views.py --views $views --netlist $views/tower_rwc.v --spef $view
   exit 1
 fi
 damaged=$(sed -n 's/^SS: .* \([0-9]*\) misses$/\1/p' $work/damaged.log)
-setup=$(grep '^west_i\[3\],tower_rwc_ss.lib,setup,clk,rise,' $work/damaged/check_views_ss.txt)
-early_row=$(grep '^east_valid,tower_rwc_ss_early.lib,early,clk,rise,' $work/damaged/check_views_ss.txt)
+# Each damaged arc reads 20 ps more than the same arc of the written views (column 9, view minus
+# routed block), whatever the written views' own difference is on it.
+setup_row='^west_i\[3\],tower_rwc_ss.lib,setup,clk,rise,'
+early_row='^east_valid,tower_rwc_ss_early.lib,early,clk,rise,'
+raised_by_20() {
+  local before after
+  before=$(grep "$1" $work/written/check_views_ss.txt | cut -d, -f9)
+  after=$(grep "$1" $work/damaged/check_views_ss.txt | cut -d, -f9)
+  [ -n "$before" ] && [ -n "$after" ] && awk -v b="$before" -v a="$after" 'BEGIN { d = a - b; exit !(d > 19 && d < 21) }'
+}
 if [ -z "$written" ] || [ -z "$damaged" ] || [ "$damaged" -ne $((written + 3)) ] \
-    || ! awk -F, '{ exit !($9 > 19 && $9 < 21) }' <<< "$setup" \
-    || ! awk -F, '{ exit !($9 > 19 && $9 < 21) }' <<< "$early_row" \
+    || ! raised_by_20 "$setup_row" || ! raised_by_20 "$early_row" \
     || ! grep -q 'MISS axi_bresp\[0\] output: tower_rwc_ss.lib does not hold it at 0' $work/damaged.log; then
   cat $work/written.log $work/damaged.log
   echo "views case: the damaged views fail, but not on the three damaged items alone"
