@@ -74,8 +74,10 @@ sign-off's netlist and FF parasitics in both modes. The block of release 1.0 pre
 items). The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
 only, so its hold values at FF are an estimate. The closure ECO repairs registers with 15 ps of margin
 and the SRAM inputs to 30 ps (15 ps more hold uncertainty at their clock pins), so that routing the ECO
-may cost up to 10 ps without either floor being missed. The same guard band is stated in the comments
-of ``constraints/tower_rwc.sdc``.
+may cost up to 10 ps without either floor being missed; the flow's own hold repair uses the same
+margin and guard band, so that the ECO mends only what routing costs. On the block of run
+``rc-4ce3fbc`` routing and sign-off's extraction left +11.7 ps between registers and +22.0 ps into
+the SRAM inputs at FF. The same guard band is stated in the comments of ``constraints/tower_rwc.sdc``.
 
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
 stream row, and every west register is clocked ahead of its east partner. The north port registers have
@@ -401,10 +403,13 @@ Open items
 - The worst hold at FF, +7.1 ps in run ``release-1.0``, ends on an SRAM's data pin and rests on the
   typical SRAM view; the worst between registers is +7.6 ps.
 - The clock pin slew at TT is 57.6 ps against 60 in run ``release-1.0`` (48.8 ps in run
-  ``release-clone``), on a tree that differed from one clean checkout to the next. The flow since then
-  repeats from clone to clone and its tree reads 40.1 ps (run ``release-1.1``), but its closure ECO stops
-  on a pin without access in detailed routing, so no block of it is signed off or handed off yet.
+  ``release-clone``), on a tree that differed from one clean checkout to the next. The candidate for
+  release 1.1 (commit 4ce3fbc, run ``rc-4ce3fbc``) signs the block off with a tree of 39.1 ps at TT,
+  56.0 ps of ``clk`` skew and 325.3 ps of insertion, built by the clock step alone, and its closure ECO
+  routes in one round; it is not released, since a second clean clone has not yet run through to
+  sign-off, and nothing of it is handed off.
 - The hold floors of the macro (5 ps between registers, 20 ps into the SRAMs, above) are what the flow
   since release 1.0 repairs to; the released block of run ``release-1.0`` has +7.6 ps between registers
-  and +7.1 ps into an SRAM data pin, under the 20 ps guard band.
+  and +7.1 ps into an SRAM data pin, under the 20 ps guard band. The block of run ``rc-4ce3fbc`` has
+  +11.7 ps between registers and +22.0 ps into an SRAM input at FF.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

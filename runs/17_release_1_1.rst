@@ -253,3 +253,150 @@ routing and the GDS. The flow's GDS of both clones, with its dates read as zeros
    7d658011b83958cb0ce4ec7c0e951ae3d60ff24471662602b4d1a0a8491008a6  6_final.gds
 
 Not shown yet: the ECO's databases and GDS, and a sign-off of either clone.
+
+Run ``eco-access`` (the cause of DRT-1231)
+==========================================
+
+On the ECO's placed database of run ``release-1.1`` (``eco_placed.odb``), the stopped pin and its
+net read:
+
+- ``u_regs.reg_rate[13]`` (DFFHQN, orientation MX at x = 88.614 um) has its D pin on M2 from
+  x = 88.898 to 89.050 um at y = 32.814 to 32.832 um, with its preferred access point at
+  (88.929, 32.823) um.
+- Its net ``_041708_`` reaches the pin along M2 at y = 32.823 um in two segments: one ends at
+  x = 88.920 um, on the pin, and the next runs from there to the access point at 88.929 um.
+- 88.920 um is a line of the global routing cells (570 nm a cell here; lines at 88.350, 88.920 and
+  89.490 um).
+
+The detailed router repairs the block in boxes of whole cells, and a box's edges count as inside it.
+In a box whose east edge is x = 88.920 um, the kept segment ends on the pin, so the router takes that
+end as the pin's connection and builds the pin from its access points inside the box; the only one
+lies 9 nm east of the edge, outside, and the router stops with DRT-1231 (the worker's pin set-up in
+the detailed router, ``FlexDRWorker::initNet_term_helper``). So the cause is not a lack of access: it
+is a kept wire whose end lies on a pin in a cell without one of that pin's access points. The flow's
+own routing wrote such wires and got past them, which fits the router's repair boxes running only
+where violations are left (21 and fewer in its last four iterations); the ECO's repair boxes run
+wherever its changes left violations, and the more nets it reroutes the more boxes it runs. Padding the new cells does
+not reach this, and neither did the earlier reading of this record (neighbouring wires over the
+access), which the geometry above rules out.
+
+The ECO's routing session (``flow/tower_rwc/eco_route.tcl``) now computes pin access, and unroutes
+every net whose wire has a path point or via on one of its pins, in a global routing cell that holds
+none of that pin's preferred access points, before ``detailed_route``. Such a net is routed again
+from its guides, so no kept wire of it can meet a box edge that way. On ``release-1.1``'s ECO
+database the check found 17,836 nets (the stopped net among them) of 81,109 in 8 minutes, after 7
+minutes of pin access at seven threads. Counting as a pin's points those that any instance of the
+same master and access class prefers, the database having the preferred point only, cleared only 903
+of them (16,933 left), so the simpler check on each pin's own preferred point stays. Of the first ten
+nets that the check lists, six touch an M1 pin with a via (a cell output or input) and four a flop's D
+or SI pin on M2 with a path point.
+
+The routing session on that database (seven threads) had 26,768 violations after its first
+iteration (24.9 minutes, 23.8 GB at the peak), against 3,559 with only the ECO's own 4,811 nets
+unrouted. It was stopped after that pass, so that the clean clones below could route; it shows the
+cost of the check, not a routed result.
+
+Runs ``rc-4ce3fbc`` and ``rc-4ce3fbc-twin`` (two clean clones of 4ce3fbc)
+==========================================================================
+
+Commit 4ce3fbc carries three changes over the record above: the flow repairs hold with 15 ps of
+margin, the ECO's own margin between registers (``HOLD_SLACK_MARGIN`` in ``flow/tower_rwc/config.mk``,
+10 before); the flow's hold repair counts the SRAM guard band as the ECO does (25 ps of hold
+uncertainty at the six SRAM clock pins, ``flow/tower_rwc/clock.tcl``); and the ECO's routing session
+unroutes the nets that touch a pin away from its access points (above). The clock step also holds the
+leaf fix of run ``cts-leaf-fix``.
+
+Two fresh clones of 4ce3fbc, each with ``build/`` a link to an empty folder of its own
+(``build_r1``, ``build_r2``), ran ``make signoff SIGNOFF_RECORD=--record NUM_CORES=7`` with an empty
+HOME: ``rc-4ce3fbc`` from 20:28, ``rc-4ce3fbc-twin`` from 21:37 at the lowest CPU priority. One
+detailed routing session ran at a time: the twin's was held stopped (SIGSTOP) until the first clone's
+ECO had written its routed database, and the first clone's own flow routing waited 9 minutes for the
+test of run ``eco-access``.
+
+Stage databases up to global routing
+------------------------------------
+
+Every stage database from ``1_synth.odb`` to ``4_cts.odb`` is equal in both clones; ``4_cts.odb`` is
+``a4460c10a634de9fe233542b3c1739c97e6186b23a6205bcb0a9e4dc9385be53``, and the earlier stages equal those of
+``release-1.1`` listed above. ``5_1_grt.odb`` differs (``1e41b92f...`` in ``rc-4ce3fbc``, ``65911d08...`` in the
+twin) while both logs agree line for line but for run times, and ``route.guide`` is equal. Listed
+object by object (``tools/odb_objects.tcl``), the two databases agree, and so does every pin's
+preferred access point. The bytes differ in the access points' lists of the pins that prefer them:
+the same pins, with one more repeated entry in one clone (147 entries against 146 in the first such
+list).
+
+The smallest case: the global routing stage alone (``do-5_1_grt``, seven threads) run twice from the
+first clone's ``4_cts.odb`` gave both results, one of each (``65911d08...`` then ``1e41b92f...``). With a
+database written after every command of the stage, the two runs agree through the first
+``global_route`` and ``repair_design`` and its incremental routing, and first differ after
+``repair_timing`` (544 hold buffers in both, with the same objects and the same preferred access
+points), which leaves one more repeated entry in such a list in one run. ``pin_access`` alone, run
+twice on ``4_cts.odb``, gave one database.
+
+What makes it repeat is not found yet. The same stage run twice more from the same ``4_cts.odb``, with
+``repair_timing`` on one thread (the stage's other commands on seven), again gave both results, one of
+each, so the thread count of ``repair_timing`` does not pin it. The difference does not reach the
+routing: ``pin_access``, with which detailed routing starts, run on each clone's ``5_1_grt.odb`` gave
+one database from both (``023f6c87...``), so detailed routing starts from one state in both clones.
+
+Flow and ECO of ``rc-4ce3fbc``
+------------------------------
+
+The clock step put the ``clk`` mean at 330.3 ps at SS (placement parasitics), and its hold repair,
+with the 15 ps margin and the SRAM guard band, found 6,280 endpoints and inserted 9,334 buffers
+(4,521 at 10 ps in ``release-1.1``); global routing's repair inserted 544 more, at 58% utilization.
+Detailed routing took 72 minutes on seven threads (22,608, 2,462, 1,413, 28 and 0 violations).
+
+The ECO's clock slew guard read 40.3 ps at TT (``u_dump.u_dump_gate.u_icg/CLK``), and the ECO moved
+no sink, split no leaf net and changed no clock cell. Its hold repair, on the flow's extracted
+parasitics, found 391 endpoints under its margins (worst -21.5 ps with the raised uncertainties),
+against 4,565 in ``release-1.1``, and inserted 505 buffers; 508 new or resized cells were legalized
+with a free site on each side and 460 nets unrouted. The routing session's access check then
+unrouted 19,838 nets, and detailed routing ran once, in 64 minutes (25,367, 1,663, 955, 28, 2 and 0
+violations; 24.8 GB at the peak), with no DRT-1231.
+
+Sign-off of ``rc-4ce3fbc``
+--------------------------
+
+``signoff run signoff/tower_rwc.toml``: SIGNOFF PASS, 27 checks (34 minutes).
+
+- Setup at SS +48.2 ps (``north_ready`` to ``u_queue.north_index[8]``), in shift mode +275.5 ps; at
+  TT +154.3 ps, at FF +204.0 ps.
+- Hold at FF +11.7 ps (``u_lags.counted_q[4]`` to the SI pin of ``u_lags.sample_q[5]``), at TT
+  +22.2 ps, at SS +34.9 ps.
+- Clock pin slew at TT 39.1 ps; sign-off's clock skew 53.1 ps and port register skew 18.8 ps.
+- IR drop 0.88% (6.1 mV, VDD), power 73.3 mW at TT, 347,042 um of wire.
+
+Own checks on the same database (``make final-checks``): the scan flush passes through every chain
+and its broken-chain case fails; ``tools/clock_report.tcl`` reads ``clk`` insertion 325.3 ps and skew
+56.0 ps (``u_banks.bank3.u_macro`` earliest at 269.3 ps, latest register 325.3 ps), ``aclk`` 319.0 and
+11.3 ps, west and east port registers within 5.3 ps, no north port register after the ``clk`` mean;
+the SLVT share is 11.7% of 80,688 cells; every pass-through signal has two registers; and
+``make hold-margin`` reads, at FF in the functional mode, +11.7 ps between registers (floor 5) over
+31,998 pins and +22.0 ps into the SRAMs (floor 20) over 700 pins, at
+``u_banks.bank0.u_macro/wd_in[9]``; the shift mode reads the same two figures.
+
+The views against the routed block (``make check-views``) are within 2.1 ps at every corner (limit
+10), but the bad-input case that follows failed: it expected 19 to 21 ps on the damaged
+``east_valid`` arc, and read 18.99, since the written view of that arc is 1.01 ps under the routed
+block. The case now counts each damaged arc against the written one (commit 9dc3a8a), and on the
+views of ``rc-4ce3fbc`` passes, with both damaged arcs 20.00 ps over the written ones. So ``make
+signoff`` of this clone does not end with every step passed; the step is listed, not run again.
+
+The pair and the twin
+---------------------
+
+When this record was written, the pair's flow of
+``rc-4ce3fbc`` (``pair-final``) was in detailed routing: the script that kept one block routing
+session at a time matched the pair's routing session too, and held it stopped for 38 minutes while
+the twin routed. So the pair's sign-off, ``make pair-timing``, ``make pair-views`` and
+``make pair-grid-ir`` have not run on the candidate, and its two 'tool:' rows were not tried again.
+
+The twin, ``rc-4ce3fbc-twin``, was in its flow's detailed routing, whose first pass read 22,608
+violations as in ``rc-4ce3fbc``. Both were stopped there, unfinished. Not shown: the twin's routed databases,
+GDS, ECO and sign-off, and so the comparison of the two clones past global routing.
+
+.. image:: rc_4ce3fbc.png
+
+The routed block of run ``rc-4ce3fbc`` after the ECO (``eco/6_final.odb``), drawn by
+``tools/layout_picture.tcl``.

@@ -321,3 +321,43 @@ standard cells and macros, without fill.
      - n/a
      - not measured
      - :doc:`17_release_1_1`
+   * - eco-access
+     - 9902ca2's ECO database (run release-1.1) with 4ce3fbc's routing session
+     - the stopped pin's geometry (cause of DRT-1231); access check (17,836 nets); first routing pass only, then stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,768 after the first pass (not converged)
+     - not measured
+     - :doc:`17_release_1_1`
+   * - grt-twice
+     - 4_cts.odb of rc-4ce3fbc, the global routing stage four times
+     - global route (databases after each command compared)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`
+   * - rc-4ce3fbc
+     - 4ce3fbc on a clean clone
+     - flow to GDS, ECO (one routing round, no tree edit), views, block sign-off (SIGNOFF PASS); views case failed on its own arithmetic (mended in 9dc3a8a)
+     - +48.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 17,979
+     - :doc:`17_release_1_1`
+   * - rc-4ce3fbc-twin
+     - 4ce3fbc on a second clean clone
+     - flow through global routing (stage databases equal to rc-4ce3fbc's through 4_cts.odb; 5_1_grt.odb differs in access point bookkeeping); first detailed routing pass 22,608 violations as in rc-4ce3fbc; stopped there, unfinished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`

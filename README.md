@@ -16,21 +16,31 @@ band, and the stream pins halfway up the south band on both edges.
 
 ## Toward release 1.1 (not released)
 
-Release 1.0 below stays the signed-off release. The flow at commit 9902ca2 is the candidate for 1.1;
-its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst). Two clean clones of it ran `make
-signoff` in runs `release-1.1` and `release-1.1-twin`:
+Release 1.0 below stays the signed-off release. The candidate for 1.1 is commit 4ce3fbc (the views'
+bad-input case as of 9dc3a8a); its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and
+the picture below is its routed block. A clean clone of 4ce3fbc ran `make signoff
+SIGNOFF_RECORD=--record NUM_CORES=7` with an empty `build/` in run `rc-4ce3fbc`:
 
-- The flow now repeats: the clock step sorted a list by object address (the north port branch), and with
-  that fixed the two clones' databases are equal byte for byte at every stage that both reached (see the
-  record for the list and their SHA-256).
-- The tree meets the slew target by itself: clusters of 20 sinks within 30 um give a worst clock pin slew
-  of 40.1 ps at TT on the routed block (target 54, limit 60) and 324.0 ps of insertion, and the ECO no
-  longer edits the tree.
-- Not closed: the closure ECO of `release-1.1` stopped in detailed routing on DRT-1231 (a flop's D pin
-  with no access point, on a net that the ECO had not touched), after repairing hold with its new
-  margins (5,107 buffers); so neither clone has signed off, and nothing of 1.1 is released. The `clk`
-  skew of that tree is 80.7 ps against 80 (one dump register hung above the leaves); the clock step now
-  moves such registers to a leaf, judged at the clock step only.
+![Routed tower_rwc, run rc-4ce3fbc](runs/rc_4ce3fbc.png)
+
+- `tower_rwc`: SIGNOFF PASS (27 checks). Setup +48.2 ps at SS (`north_ready` to
+  `u_queue.north_index[8]`), hold +11.7 ps at FF between registers (a scan path in the lag array),
+  +22.0 ps into an SRAM input (`make hold-margin`, floors 5 and 20 ps), clock pin slew 39.1 ps at TT
+  (target 54, limit 60), `clk` skew 56.0 ps and insertion 325.3 ps (`tools/clock_report.tcl`), west
+  and east port registers within 5.3 ps, SLVT 11.7%, IR drop 0.88%.
+- The ECO moved no sink, split no leaf and routed in one round: 505 hold buffers, 460 nets of its own
+  and 19,838 nets unrouted by the pin access check, 0 violations after the sixth pass. The cause of
+  the DRT-1231 stops of earlier ECOs is found and fixed at its source (a kept wire ending on a pin in
+  a global routing cell without the pin's access point; see the record).
+- `tower_rwc_pair` has not been signed off on the candidate: its flow was still being built
+  (`pair-final`) when this was written, so the pair's sign-off, `make pair-timing`, `make pair-views`
+  and `make pair-grid-ir` have not run on it, and its two 'tool:' rows were not tried again.
+- Not closed, so 1.1 is not released: the second clean clone (`rc-4ce3fbc-twin`) has not yet run
+  through its ECO and sign-off; the two clones' databases are equal through the clock tree step, but
+  the global routing database differs from run to run in bookkeeping (the access points' lists of the
+  pins that prefer them, left by `repair_timing`, even on one thread) that detailed routing's pin
+  access replaces (on either clone's database it writes one result); and in run `rc-4ce3fbc` the views' bad-input case failed on its own arithmetic while the
+  views passed (mended in 9dc3a8a, passing on the same views), so `make signoff` did not end clean.
 
 ## Release 1.0
 
@@ -95,13 +105,13 @@ Open:
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in).
 - The released block (1.0) came from a flow that did not repeat from clone to clone from the clock tree
-  on. The flow since 4eaeec2 repeats through every stage that two clones reached (runs
-  `release-1.1` and `release-1.1-twin`), but its closure ECO stops on DRT-1231 (above), so no block of
-  the repeatable flow is signed off yet.
+  on. The candidate's flow (4ce3fbc) repeats through the clock tree step in two clean clones and signs
+  the block off in run `rc-4ce3fbc`, but its global routing database differs from run to run in access
+  point bookkeeping (above), and the second clone has not run through to sign-off.
 - The worst hold at FF (+7.1 ps) ends on an SRAM's data pin and rests on the typical SRAM view; the
-  worst between registers is +7.6 ps. The 1.1 flow repairs to 5 ps between registers and 20 ps into the
-  SRAMs after routing (`make hold-margin` checks both), but no routed block of it has been measured.
-- The clock pin slew at TT is 57.6 ps against 60 on the released block; the 1.1 tree gives 40.1 ps.
+  worst between registers is +7.6 ps. The candidate's block has +11.7 ps between registers and
+  +22.0 ps into the SRAMs (`make hold-margin`, run `rc-4ce3fbc`).
+- The clock pin slew at TT is 57.6 ps against 60 on the released block; the candidate's is 39.1 ps.
 - The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates.
 
 ## Layout of the repository
