@@ -386,15 +386,19 @@ signoff`` of this clone does not end with every step passed; the step is listed,
 The pair and the twin
 ---------------------
 
-When this record was written, the pair's flow of
-``rc-4ce3fbc`` (``pair-final``) was in detailed routing: the script that kept one block routing
-session at a time matched the pair's routing session too, and held it stopped for 38 minutes while
-the twin routed. So the pair's sign-off, ``make pair-timing``, ``make pair-views`` and
-``make pair-grid-ir`` have not run on the candidate, and its two 'tool:' rows were not tried again.
+``make final-checks`` and ``make own-checks`` passed on ``rc-4ce3fbc``, each with its bad-input case
+failing as it should. The pair's flow (``pair-final``) was built, after the script that kept one
+block routing session at a time had held the pair's own routing session stopped for 38 minutes too,
+since it matched that session as well. When this record was written the pair's sign-off was still
+running: its two 'tool:' rows, tried again, are still open (output setup -313.3 ps and input hold
+-233.7 ps at SS, counted from the pair's clock ports; drop 4.35% on VDD, drawn on one row), and every
+other check that had finished passed. The pair's verdict, ``make pair-timing``, ``make pair-views``
+and ``make pair-grid-ir`` have not run to an end on the candidate.
 
-The twin, ``rc-4ce3fbc-twin``, was in its flow's detailed routing, whose first pass read 22,608
-violations as in ``rc-4ce3fbc``. Both were stopped there, unfinished. Not shown: the twin's routed databases,
-GDS, ECO and sign-off, and so the comparison of the two clones past global routing.
+The twin, ``rc-4ce3fbc-twin``, was in its flow's detailed routing, whose first two passes read
+22,608 and 2,462 violations as in ``rc-4ce3fbc``. Both were stopped there, unfinished. Not shown: the
+twin's routed databases, GDS, ECO and sign-off, and so the comparison of the two clones past global
+routing.
 
 .. image:: rc_4ce3fbc.png
 

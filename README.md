@@ -32,9 +32,11 @@ SIGNOFF_RECORD=--record NUM_CORES=7` with an empty `build/` in run `rc-4ce3fbc`:
   and 19,838 nets unrouted by the pin access check, 0 violations after the sixth pass. The cause of
   the DRT-1231 stops of earlier ECOs is found and fixed at its source (a kept wire ending on a pin in
   a global routing cell without the pin's access point; see the record).
-- `tower_rwc_pair` has not been signed off on the candidate: its flow was still being built
-  (`pair-final`) when this was written, so the pair's sign-off, `make pair-timing`, `make pair-views`
-  and `make pair-grid-ir` have not run on it, and its two 'tool:' rows were not tried again.
+- Every own check passes on that block (scan flush, clock report, hold margin, SLVT share,
+  pass-through, reset check). `tower_rwc_pair` was built on it; its sign-off had not ended when this
+  was written: its two 'tool:' rows, tried again, are still open (port slack counted from the pair's
+  clock ports, drop drawn on one row), and `make pair-timing`, `make pair-views` and `make
+  pair-grid-ir` have not run on the candidate.
 - Not closed, so 1.1 is not released: the second clean clone (`rc-4ce3fbc-twin`) has not yet run
   through its ECO and sign-off; the two clones' databases are equal through the clock tree step, but
   the global routing database differs from run to run in bookkeeping (the access points' lists of the
