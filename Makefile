@@ -14,6 +14,11 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 # DFFHQx4 Yosys maps flops to DFFHQN, which has a scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# DETAILED ROUTING THREADS
+# Detailed routing runs in one session at a time on the machine, since each peaks near 25 GB, so it
+# takes ROUTE_CORES threads and the other steps NUM_CORES. Two runs repeat only with the same two.
+ROUTE_CORES ?= $(NUM_CORES)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -41,6 +46,7 @@ place_inputs       = $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/detail_place.tcl $(BLOC
 place_settings     = $(call stage_settings,section == "PLACEMENT")
 cts_inputs         = $(BLOCK_DIR)/clock.tcl $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
 cts_settings       = $(call stage_settings,section == "CLOCK TREE")
+route_inputs       = $(BLOCK_DIR)/global_route.tcl
 route_settings     = $(call stage_settings,section == "ROUTING")
 final_settings     = $(call stage_settings,section == "FINISHING")
 
@@ -80,7 +86,9 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
-	$(ORFS) do-route
+	$(ORFS) do-grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 final: $(STAMPS)/final.done
@@ -134,7 +142,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@

@@ -84,3 +84,4 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
