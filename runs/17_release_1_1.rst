@@ -404,3 +404,28 @@ routing.
 
 The routed block of run ``rc-4ce3fbc`` after the ECO (``eco/6_final.odb``), drawn by
 ``tools/layout_picture.tcl``.
+
+Run ``grt-aslr`` (the address space and the global routing stage)
+=================================================================
+
+From the same ``4_cts.odb`` of ``rc-4ce3fbc``, the global routing stage alone (``do-5_1_grt``, seven
+threads) ran four times under ``setarch x86_64 --addr-no-randomize``, two at a time, from the checkout
+of ``rc-4ce3fbc`` with work folders whose paths had one length. All four wrote ``1e41b92f...``, the
+database of ``rc-4ce3fbc``, where the four runs of ``grt-twice`` with the address space laid out at
+random had written both databases. A fifth run, with the address space fixed as well but from a
+checkout and into a work folder with longer paths, wrote ``65911d08...``, the other database. So the
+repeated entry follows where the heap puts things, and that follows the paths: holding the address
+space fixed does not make the step repeat from any checkout, and the flow does not rely on it.
+
+Run ``grt-access`` (pin access from scratch at the end of global routing)
+=========================================================================
+
+Since the two databases differ only in the access points' lists of pins, and ``pin_access`` in a
+session of its own writes one database from either (run ``grt-twice``), the global routing stage now
+ends with ``pin_access`` (``flow/tower_rwc/global_route.tcl``, the stage's ``POST_GLOBAL_ROUTE_TCL``),
+ahead of writing ``5_1_grt.odb``. From the same ``4_cts.odb``, the stage of commit 16dcf6f ran twice,
+side by side on seven threads each with the address space laid out at random, from two checkouts
+and into two work folders whose paths differ in length. Both wrote
+``023f6c870a163c59b0fec1aef837bb75b53949384da36faa308e8336bce20daf``, the database that ``pin_access`` in a
+session of its own had written from either clone's ``5_1_grt.odb``. The added ``pin_access`` took
+7 minutes of the stage's 26 (the first, at its start, 8), beside the two clones' first steps.

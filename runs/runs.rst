@@ -361,3 +361,23 @@ standard cells and macros, without fill.
      - n/a
      - not measured
      - :doc:`17_release_1_1`
+   * - grt-aslr
+     - 4_cts.odb of rc-4ce3fbc, the global routing stage five times with the address space fixed
+     - global route (four runs at one path length wrote one database, a fifth at longer paths the other)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`
+   * - grt-access
+     - 4_cts.odb of rc-4ce3fbc, the global routing stage of 16dcf6f twice, from checkouts at paths of two lengths
+     - global route (both wrote 023f6c87..., the database of pin access from scratch)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`
