@@ -404,12 +404,13 @@ Open items
   typical SRAM view; the worst between registers is +7.6 ps.
 - The clock pin slew at TT is 57.6 ps against 60 in run ``release-1.0`` (48.8 ps in run
   ``release-clone``), on a tree that differed from one clean checkout to the next. The candidate for
-  release 1.1 (commit 4ce3fbc, run ``rc-4ce3fbc``) signs the block off with a tree of 39.1 ps at TT,
-  56.0 ps of ``clk`` skew and 325.3 ps of insertion, built by the clock step alone, and its closure ECO
-  routes in one round; it is not released, since a second clean clone has not yet run through to
-  sign-off, and nothing of it is handed off.
+  release 1.1 (commit 16dcf6f, run ``rc-16dcf6f``, the same layout as run ``rc-4ce3fbc``) signs the
+  block off with a tree of 39.1 ps at TT, 56.0 ps of ``clk`` skew and 325.3 ps of insertion, built by
+  the clock step alone, and its closure ECO routes in one round. A second clean clone of it wrote
+  every database of the flow and its GDS equal (run ``rc-16dcf6f-twin``), but has not yet run its ECO
+  and sign-off; the candidate is not released, and nothing of it is handed off.
 - The hold floors of the macro (5 ps between registers, 20 ps into the SRAMs, above) are what the flow
   since release 1.0 repairs to; the released block of run ``release-1.0`` has +7.6 ps between registers
-  and +7.1 ps into an SRAM data pin, under the 20 ps guard band. The block of run ``rc-4ce3fbc`` has
-  +11.7 ps between registers and +22.0 ps into an SRAM input at FF.
+  and +7.1 ps into an SRAM data pin, under the 20 ps guard band. The block of runs ``rc-4ce3fbc`` and
+  ``rc-16dcf6f`` has +11.7 ps between registers and +22.0 ps into an SRAM input at FF.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.

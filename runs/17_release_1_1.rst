@@ -429,3 +429,120 @@ and into two work folders whose paths differ in length. Both wrote
 ``023f6c870a163c59b0fec1aef837bb75b53949384da36faa308e8336bce20daf``, the database that ``pin_access`` in a
 session of its own had written from either clone's ``5_1_grt.odb``. The added ``pin_access`` took
 7 minutes of the stage's 26 (the first, at its start, 8), beside the two clones' first steps.
+
+Runs ``rc-16dcf6f`` and ``rc-16dcf6f-twin`` (two clean clones of 16dcf6f)
+=========================================================================
+
+Commit 16dcf6f carries two changes over 4ce3fbc: the global routing stage ends with pin access from
+scratch (run ``grt-access``), and detailed routing, flow and ECO, takes ``ROUTE_CORES`` threads, the
+other steps ``NUM_CORES``. Two fresh clones of 16dcf6f, each with ``build/`` a link to an empty folder
+of its own, the twin's checkout at a path 23 characters longer than the first's, ran ``make signoff
+SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12`` with an empty HOME and the address space laid out
+at random, both from 02:53. One block detailed routing session ran at a time: the twin's flow routing
+was held stopped (SIGSTOP) until the first clone's ECO had written its routed database, and then ran
+at the lowest CPU priority beside the first clone's sign-off.
+
+Stage databases
+---------------
+
+Every stage database from ``1_synth.odb`` to ``5_1_grt.odb`` is equal in both clones, and so are the
+earlier ones to those of ``rc-4ce3fbc`` (``4_cts.odb`` ``a4460c10...``). ``5_1_grt.odb`` is now
+``023f6c870a163c59b0fec1aef837bb75b53949384da36faa308e8336bce20daf`` in both, as in run ``grt-access``.
+The twin's flow then ran through detailed routing (22,608, 2,462, 1,413, 28 and 0 violations, as in
+the first clone) to its GDS, and every later database of the flow is equal in both clones as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SHA-256 (both clones)
+   * - ``1_synth.odb``
+     - ``f9acf67116476f49d0a3f61d77d33710817da06790f7ab92461d0e8d37637137``
+   * - ``2_1_floorplan.odb``, ``2_2_floorplan_macro.odb``
+     - ``72ca5286982c4f8d5a074d6779d86256101c7e49eac9fba9ed098a2106fe8320``
+   * - ``2_3_floorplan_tapcell.odb``
+     - ``57e1b0add45a4f257987811b6bdc441a01b596d1b9dbb8e0a46c3b6692926cf5``
+   * - ``2_4_floorplan_pdn.odb``, ``2_floorplan.odb``, ``3_1_place_gp_skip_io.odb``, ``3_2_place_iop.odb``
+     - ``19248379a8c5db7d5ae5850512596385ab6f8f9125fe252187bae9c5133e4c24``
+   * - ``3_3_place_gp.odb``
+     - ``919258d8fb31d20cd34d1e84db88b08e5e6c838794e87587f25cffa9eeb93bf5``
+   * - ``3_4_place_resized.odb``
+     - ``2c085ae595ddfa6520be4217d0a524bd829630c909751ba3632ccd98372676e2``
+   * - ``3_5_place_dp.odb``, ``3_place.odb``
+     - ``566051fb18ab1dafe333209dff30652be6be9bd75deddfea3e4a864549d3cea5``
+   * - ``4_1_cts.odb``, ``4_cts.odb``
+     - ``a4460c10a634de9fe233542b3c1739c97e6186b23a6205bcb0a9e4dc9385be53``
+   * - ``5_1_grt.odb``
+     - ``023f6c870a163c59b0fec1aef837bb75b53949384da36faa308e8336bce20daf``
+   * - ``5_2_route.odb``
+     - ``d0d1d98908f7884bc609cbd14c600ea113a803a6f109ab0da80bb01aaa41d7d5``
+   * - ``5_3_fillcell.odb``, ``5_route.odb``, ``6_1_fill.odb``
+     - ``23f08db3a3145197b4d098d4de53bcef71417a6036e32b3ee9bb318400e16c4d``
+   * - ``6_final.odb``
+     - ``79b731dffd9d482b59b5e2ca914df2e3ae1200683f40f8e9cef4cd7d0944220b``
+   * - ``6_final.gds`` of the flow, dates left out
+     - ``2b9cc9848ec0460bd41d6cdbd0fa6d7e32d084315ab8c3eb7766487fd2aaac1c``
+
+The first clone's ECO wrote ``eco_placed.odb`` ``05e6b564...``, ``6_1_fill.odb`` and ``6_final.odb``
+``d6926c5c3e99454b78cd15a32ef28db492e5b9c476f054a68c37c402f66b5bfe`` and its GDS ``1fd5b0bd...`` (dates left
+out, by ``tools/stage_digest.py``, which zeroes the GDS header's dates and reads every other byte).
+When this record was written the twin was starting its ECO; its ECO databases, GDS and sign-off are
+not shown.
+
+Flow, ECO and sign-off of ``rc-16dcf6f``
+----------------------------------------
+
+The flow's detailed routing took 55 minutes on twelve threads (27.0 GB at its peak), through the same
+violation counts as ``rc-4ce3fbc`` on seven (22,608, 2,462, 1,413, 28 and 0). The ECO found the same
+391 endpoints, inserted the same 505 hold buffers, moved no sink, split no leaf net and changed no
+clock cell; it unrouted 460 nets of its own and 19,838 by the access check, and routed in one round
+(25,367 violations down to 0 in six passes, 49 minutes on twelve threads, 26.1 GB at its peak), with no
+DRT-1231.
+
+With the dates left out (``tools/stage_digest.py``), the flow's GDS and the ECO's GDS of this clone are
+those of ``rc-4ce3fbc``: ``2b9cc9848ec0460bd41d6cdbd0fa6d7e32d084315ab8c3eb7766487fd2aaac1c`` and
+``1fd5b0bd99a8298f0a81b0d88a85d0a4171eb2beaca95061bbf7ee6c27b4522c``. Detailed routing on twelve threads
+drew what it drew on seven, and the pin access rebuilt at the end of global routing changes no shape.
+The routed databases differ in bytes from ``rc-4ce3fbc``'s, since their inputs did at ``5_1_grt.odb``.
+
+``signoff run signoff/tower_rwc.toml`` (in ``make signoff``): SIGNOFF PASS, 27 checks, every figure
+as in ``rc-4ce3fbc``:
+
+- Setup at SS +48.2 ps (``north_ready`` to ``u_queue.north_index[8]``), in shift mode +275.5 ps; at
+  TT +154.3 ps and at FF +204.0 ps (both ``u_lags.sample_q[2]`` to the output ``east_q[2]``).
+- Hold at FF +11.7 ps (``u_lags.counted_q[4]`` to the SI pin of ``u_lags.sample_q[5]``), at TT
+  +22.2 ps, at SS +34.9 ps.
+- Clock pin slew at TT 39.1 ps; sign-off's clock skew 53.1 ps and port register skew 18.8 ps.
+- IR drop 0.88% (6.1 mV, VDD), power 73.3 mW at TT, 347,042 um of wire, 80,688 cells, 58.4% of the
+  core.
+
+``make check-views`` passed: the views are within 2.1 ps of the routed block at every corner (limit
+10), and the bad-input case fails on each of its damaged inputs as it should.
+
+``make final-checks`` and ``make own-checks`` passed, each bad-input case failing as it should, with
+the figures of ``rc-4ce3fbc``: the scan flush passes through all chains; ``tools/clock_report.tcl``
+reads ``clk`` insertion 325.3 ps and skew 56.0 ps, ``aclk`` 319.0 and 11.3 ps, west and east port
+registers within 5.3 ps and no north port register after the ``clk`` mean; SLVT 11.7% of 80,688
+cells; every pass-through signal has two registers; ``make hold-margin`` reads at FF, in both modes,
++11.7 ps between registers over 31,998 pins (floor 5) and +22.0 ps into the SRAMs over 700 pins
+(floor 20, at ``u_banks.bank0.u_macro/wd_in[9]``); the reset check passes.
+
+The pair of ``rc-16dcf6f``
+--------------------------
+
+``pair-final`` built the pair on the candidate's views. When this record was written the pair's
+sign-off had both 'tool:' rows open again, with the figures of ``rc-4ce3fbc`` (output setup
+-313.3 ps and input hold -233.7 ps at SS, counted from the pair's clock ports; drop 4.35% on VDD and
+4.36% on VSS, drawn on one row), and every other check that had finished passed. Its verdict, ``make
+pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` were still to run, and are not shown.
+
+Timing of the two clones
+------------------------
+
+The first clone took 152 minutes to the flow's GDS on seven threads, twelve in detailed routing
+(55 minutes there), and 52 more to the ECO's GDS (49 in detailed routing); views, block sign-off (38
+minutes) and the first wave of own checks followed in 50 minutes, and the pair's wave after. The twin
+waited from 03:57 to 06:02 with its flow routing held, and routed in 75 minutes at the lowest CPU
+priority beside the first clone's sign-off. A release proof with two full clones therefore needs
+about 5.5 hours with their detailed routing kept apart, more than one working session leaves after
+its start; the twin's remaining ECO and sign-off are the first step of the next run.

@@ -381,3 +381,23 @@ standard cells and macros, without fill.
      - n/a
      - not measured
      - :doc:`17_release_1_1`
+   * - rc-16dcf6f
+     - 16dcf6f on a clean clone (NUM_CORES=7, ROUTE_CORES=12)
+     - flow to GDS and ECO (one routing round, no tree edit), both GDS equal to rc-4ce3fbc's without dates; views, block sign-off (SIGNOFF PASS), final and own checks pass
+     - +48.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 17,979
+     - :doc:`17_release_1_1`
+   * - rc-16dcf6f-twin
+     - 16dcf6f on a second clean clone at a longer path
+     - flow to GDS: every stage database equal to rc-16dcf6f's and the GDS equal without dates; ECO not reached when recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - :doc:`17_release_1_1`

@@ -16,33 +16,38 @@ band, and the stream pins halfway up the south band on both edges.
 
 ## Toward release 1.1 (not released)
 
-Release 1.0 below stays the signed-off release. The candidate for 1.1 is commit 4ce3fbc (the views'
-bad-input case as of 9dc3a8a); its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and
-the picture below is its routed block. A clean clone of 4ce3fbc ran `make signoff
-SIGNOFF_RECORD=--record NUM_CORES=7` with an empty `build/` in run `rc-4ce3fbc`:
+Release 1.0 below stays the signed-off release. The candidate for 1.1 is commit 16dcf6f; its record is
+[runs/17_release_1_1.rst](runs/17_release_1_1.rst), and the picture below is its routed block (the
+same layout as run `rc-4ce3fbc`, GDS equal with dates left out). A clean clone of 16dcf6f ran `make
+signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` with an empty `build/` in run
+`rc-16dcf6f`:
 
 ![Routed tower_rwc, run rc-4ce3fbc](runs/rc_4ce3fbc.png)
 
 - `tower_rwc`: SIGNOFF PASS (27 checks). Setup +48.2 ps at SS (`north_ready` to
   `u_queue.north_index[8]`), hold +11.7 ps at FF between registers (a scan path in the lag array),
-  +22.0 ps into an SRAM input (`make hold-margin`, floors 5 and 20 ps), clock pin slew 39.1 ps at TT
-  (target 54, limit 60), `clk` skew 56.0 ps and insertion 325.3 ps (`tools/clock_report.tcl`), west
-  and east port registers within 5.3 ps, SLVT 11.7%, IR drop 0.88%.
+  clock pin slew 39.1 ps at TT (target 54, limit 60), IR drop 0.88%; the views are within 2.1 ps of
+  the routed block.
 - The ECO moved no sink, split no leaf and routed in one round: 505 hold buffers, 460 nets of its own
-  and 19,838 nets unrouted by the pin access check, 0 violations after the sixth pass. The cause of
-  the DRT-1231 stops of earlier ECOs is found and fixed at its source (a kept wire ending on a pin in
-  a global routing cell without the pin's access point; see the record).
-- Every own check passes on that block (scan flush, clock report, hold margin, SLVT share,
-  pass-through, reset check). `tower_rwc_pair` was built on it; its sign-off had not ended when this
-  was written: its two 'tool:' rows, tried again, are still open (port slack counted from the pair's
-  clock ports, drop drawn on one row), and `make pair-timing`, `make pair-views` and `make
-  pair-grid-ir` have not run on the candidate.
-- Not closed, so 1.1 is not released: the second clean clone (`rc-4ce3fbc-twin`) has not yet run
-  through its ECO and sign-off; the two clones' databases are equal through the clock tree step, but
-  the global routing database differs from run to run in bookkeeping (the access points' lists of the
-  pins that prefer them, left by `repair_timing`, even on one thread) that detailed routing's pin
-  access replaces (on either clone's database it writes one result); and in run `rc-4ce3fbc` the views' bad-input case failed on its own arithmetic while the
-  views passed (mended in 9dc3a8a, passing on the same views), so `make signoff` did not end clean.
+  and 19,838 nets unrouted by the pin access check, 0 violations after the sixth pass, no DRT-1231.
+- Repeatability: the global routing step's `repair_timing` left a repeated entry in an access point's
+  list of pins in some runs and not in others, at any thread count and with the address space fixed
+  as well, once the checkout lay elsewhere (runs `grt-twice`, `grt-aslr`). The step now ends with pin
+  access from scratch (run `grt-access`); a second clean clone at a longer path is run
+  `rc-16dcf6f-twin`.
+- Every database of the flow, synthesis to the routed `6_final.odb`, and the flow's GDS (dates left
+  out) are equal byte for byte in both clones; the first clone's flow and ECO GDS are also those of
+  run `rc-4ce3fbc` (seven routing threads there, twelve here). Detailed routing takes
+  `ROUTE_CORES` threads, one session at a time on the machine.
+- Every own check passes on `rc-16dcf6f` (scan flush, clock report: `clk` insertion 325.3 ps and skew
+  56.0 ps; hold margin at FF +11.7 ps between registers and +22.0 ps into the SRAMs, floors 5 and 20;
+  SLVT 11.7%; pass-through; reset check).
+- `tower_rwc_pair` was built on it. Its sign-off, running when this was written, had both 'tool:'
+  rows open again (port slack counted from the pair's clock ports: output setup -313.3 ps and input
+  hold -233.7 ps at SS; drop 4.35% on VDD, drawn on one row) and every other finished check passed;
+  `make pair-timing`, `make pair-views` and `make pair-grid-ir` had not run on the candidate.
+- Not closed, so 1.1 is not released: the twin's ECO, GDS and sign-off, `--release` on the candidate,
+  and `make handoff` have not run; both clones' `make signoff` has to run through in one pass.
 
 ## Release 1.0
 
