@@ -539,10 +539,10 @@ pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` were still to run, 
 Timing of the two clones
 ------------------------
 
-The first clone took 152 minutes to the flow's GDS on seven threads, twelve in detailed routing
-(55 minutes there), and 52 more to the ECO's GDS (49 in detailed routing); views, block sign-off (38
-minutes) and the first wave of own checks followed in 50 minutes, and the pair's wave after. The twin
-waited from 03:57 to 06:02 with its flow routing held, and routed in 75 minutes at the lowest CPU
-priority beside the first clone's sign-off. A release proof with two full clones therefore needs
-about 5.5 hours with their detailed routing kept apart, more than one working session leaves after
-its start; the twin's remaining ECO and sign-off are the first step of the next run.
+The first clone took 126 minutes to the flow's GDS on seven threads, twelve in detailed routing
+(55 minutes there), and 73 more to the ECO's GDS (49 in detailed routing); views, block sign-off (38
+minutes) and the own checks of the first wave followed in 63 minutes, and the pair's wave after. The
+twin waited from 03:57 to 06:02 with its flow routing held, and routed in 70 minutes at the lowest CPU
+priority beside the first clone's sign-off. One clone alone thus takes about five hours, and two
+with their detailed routing kept apart about six and a half, more than a working session leaves
+after its start; the twin's ECO and sign-off, not shown, are what remains of this proof.
