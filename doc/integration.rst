@@ -64,20 +64,19 @@ The closure ECO repairs hold on the ``clk`` to ``aclk`` crossings with 30 ps of 
 than sign-off counts, because the two clocks reach each copy through different SoC branches. In run
 ``pair-clock-eco``, before that margin, the pair's own clock buffers clocked the ``aclk`` registers
 17.9 ps and the ``clk`` registers 7.8 ps later than the block's port model, which left a crossing +0.2 ps
-of hold at FF. In run ``release-1.0`` the worst hold inside the pair at FF is +7.1 ps, on the block's own
-worst path (into an SRAM data pin, an estimate on the typical SRAM view), as in the block alone. The SoC must
+of hold at FF. In run ``rc-16dcf6f-3`` (release 1.1) the worst hold inside the pair at FF is +12.3 ps,
+against +11.7 ps in the block alone. The SoC must
 still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
 The flow since release 1.0 builds hold margin at FF into the macro: at least 5 ps between registers and
 at least 20 ps into every SRAM input pin, which ``make hold-margin`` (``tools/hold_margin.tcl``) holds on
-sign-off's netlist and FF parasitics in both modes. The block of release 1.0 predates it (see the open
-items). The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
+sign-off's netlist and FF parasitics in both modes. The block of release 1.0 predates it. The 20 ps into the SRAMs is a guard band: the SRAM Liberty is a typical view
 only, so its hold values at FF are an estimate. The closure ECO repairs registers with 15 ps of margin
 and the SRAM inputs to 30 ps (15 ps more hold uncertainty at their clock pins), so that routing the ECO
 may cost up to 10 ps without either floor being missed; the flow's own hold repair uses the same
-margin and guard band, so that the ECO mends only what routing costs. On the block of run
-``rc-4ce3fbc`` routing and sign-off's extraction left +11.7 ps between registers and +22.0 ps into
-the SRAM inputs at FF. The same guard band is stated in the comments of ``constraints/tower_rwc.sdc``.
+margin and guard band, so that the ECO mends only what routing costs. On the block of release 1.1
+(run ``rc-16dcf6f-3``) routing and sign-off's extraction left +11.7 ps between registers and +22.0 ps
+into the SRAM inputs at FF. The same guard band is stated in the comments of ``constraints/tower_rwc.sdc``.
 
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
 stream row, and every west register is clocked ahead of its east partner. The north port registers have
@@ -93,7 +92,7 @@ Insertion and port budgets
 ==========================
 
 Sign-off measures the mean clock arrival of each domain's registers on the routed macro (run
-``release-1.0``, in ps). The SoC balances its tree so that its own registers arrive with these means.
+``rc-16dcf6f-3``, in ps, to 1 ps). The SoC balances its tree so that its own registers arrive with these means.
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +101,14 @@ Sign-off measures the mean clock arrival of each domain's registers on the route
      - ``clk`` mean
      - ``aclk`` mean
    * - SS
-     - 294.9
-     - 325.3
+     - 295
+     - 313
    * - TT
-     - 229.4
-     - 252.8
+     - 229
+     - 243
    * - FF
-     - 194.1
-     - 212.2
+     - 193
+     - 204
 
 Every port budget counts from the mean arrival of its domain (``-reference_pin`` in the hand-off SDC) and
 leaves the rest of the period outside the macro:
@@ -139,7 +138,7 @@ leaves the rest of the period outside the macro:
      - 0
 
 The stream budget assumes that the neighbour is another copy, which keeps its own side of the seam
-under 350 ps. The west and east port registers arrive within 6.3 ps of each other at SS (run ``release-1.0``), and no west register
+under 350 ps. The west and east port registers arrive within 5.3 ps of each other at SS (run ``rc-16dcf6f-3``), and no west register
 arrives after its east partner, so the seam does not depend on the row position.
 
 
@@ -202,10 +201,10 @@ VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resist
 at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
 with.
 
-The macro draws 71.8 mW on the bench's workload at TT (sign-off's power check, run ``release-1.0``), which
+The macro draws 73.3 mW on the bench's workload at TT (sign-off's power check, run ``rc-16dcf6f-3``), which
 counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two 256x64 SRAMs, as the
-specification states. Its own static drop is 1.17% (8.2 mV) of the 1.5% share, and the pair's grid
-down to M7 reads 0.127% of the 0.5% share (run ``release-1.0``).
+specification states. Its own static drop is 0.88% (6.1 mV) of the 1.5% share, and the pair's grid
+down to M7 reads 0.130% of the 0.5% share (run ``rc-16dcf6f-3``).
 
 
 Views
@@ -302,7 +301,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``release-1.0`` the check gave, in ps, view minus routed macro:
+On the database of run ``rc-16dcf6f-3`` (release 1.1) the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -315,18 +314,18 @@ On the database of run ``release-1.0`` the check gave, in ps, view minus routed 
    * - SS
      - 0.0
      - 0.0
-     - -2.0
-     - -2.0
+     - -2.1
+     - -2.1
    * - TT
      - 0.0
      - 0.0
-     - -1.6
-     - -1.6
+     - -1.7
+     - -1.7
    * - FF
      - 0.0
      - 0.0
-     - -1.4
-     - -1.4
+     - -1.5
+     - -1.5
 
 Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
 models. The worst clock-to-output is ``north_index[0]`` rising at every corner, where both models read
@@ -376,41 +375,30 @@ its pin, so every stream port has a buffer and a wire of its own. Nothing lies b
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``release-1.0``
-the seam has +551.1 ps of setup slack at SS and +67.4 ps of hold slack at FF. Inside the instances the
-worst setup slack is +22.5 ps at SS and the worst hold slack +7.1 ps at FF, on the block's own worst
-hold path (see the clocks above).
+for a neighbour that launches at the same clock edge with no external delay. In run ``rc-16dcf6f-3``
+the seam has +552.4 ps of setup slack at SS and +65.1 ps of hold slack at FF. Inside the instances the
+worst setup slack is +14.4 ps at SS and the worst hold slack +12.3 ps at FF.
 
 ``make pair-views`` times the pair once more with each instance as its late and early models and
-compares the seam's worst slack with the flat figures. In run ``release-1.0`` the views read 7.7 ps
-less setup and 5.2 ps more hold at SS, and 8.4 ps less setup and 4.7 ps more hold at FF, within the
+compares the seam's worst slack with the flat figures. In run ``rc-16dcf6f-3`` the views read 7.7 ps less setup and 5.2 ps more hold at SS, and 8.5 ps less setup and 4.7 ps more hold at FF, within the
 10 ps that the views are held to. A top that times its copies on the views therefore sees the seam within
 10 ps of flat timing.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'
-registers, which the views do not show. Output setup there reads -319.2 ps and input hold -263.0 ps at
-SS (run ``release-1.0``), and the flat timing is the check that counts.
+registers, which the views do not show. Output setup there reads -313.3 ps and input hold -233.7 ps at
+SS (run ``rc-16dcf6f-3``), and the flat timing is the check that counts.
 
 
 Open items
 ==========
 
 - Sign-off of the pair ends OPEN on two 'tool:' rows of ``signoff/pending``, port slack (output setup
-  -319.2 ps, input hold -263.0 ps at SS) and IR drop (4.28%), in run ``release-1.0``. ``make pair-timing``
-  and ``make pair-grid-ir`` stand in and pass. ``signoff run --release`` of the pair fails on the same two
-  items.
-- The worst hold at FF, +7.1 ps in run ``release-1.0``, ends on an SRAM's data pin and rests on the
-  typical SRAM view; the worst between registers is +7.6 ps.
-- The clock pin slew at TT is 57.6 ps against 60 in run ``release-1.0`` (48.8 ps in run
-  ``release-clone``), on a tree that differed from one clean checkout to the next. The candidate for
-  release 1.1 (commit 16dcf6f, run ``rc-16dcf6f``, the same layout as run ``rc-4ce3fbc``) signs the
-  block off with a tree of 39.1 ps at TT, 56.0 ps of ``clk`` skew and 325.3 ps of insertion, built by
-  the clock step alone, and its closure ECO routes in one round. A second clean clone of it wrote
-  every database of the flow and its GDS equal (run ``rc-16dcf6f-twin``), but has not yet run its ECO
-  and sign-off; the candidate is not released, and nothing of it is handed off.
-- The hold floors of the macro (5 ps between registers, 20 ps into the SRAMs, above) are what the flow
-  since release 1.0 repairs to; the released block of run ``release-1.0`` has +7.6 ps between registers
-  and +7.1 ps into an SRAM data pin, under the 20 ps guard band. The block of runs ``rc-4ce3fbc`` and
-  ``rc-16dcf6f`` has +11.7 ps between registers and +22.0 ps into an SRAM input at FF.
-- The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates.
+  -313.3 ps, input hold -233.7 ps at SS) and IR drop (4.35%), in run ``rc-16dcf6f-3``. ``make
+  pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` stand in and pass.
+- The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates; hold
+  into the SRAM inputs carries the 20 ps guard band above for it.
+- Release 1.1 (commit 16dcf6f, run ``rc-16dcf6f-3``) replaces release 1.0 (commit 45ad23c, run
+  ``release-1.0``), whose block had +7.1 ps of hold at FF into an SRAM data pin, under the guard band,
+  and a clock pin slew of 57.6 ps at TT; release 1.1 has +22.0 ps and 39.1 ps. The outline, pins,
+  floorplan and port budgets are those of release 1.0.

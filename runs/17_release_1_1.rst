@@ -117,7 +117,7 @@ the earliest latest register, the lowest mean and the fewest hold buffers, and a
 setting (``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` in ``flow/tower_rwc/config.mk``).
 
 Runs ``release-1.1`` and ``release-1.1-twin`` (two clean clones of 9902ca2)
-==========================================================================
+===========================================================================
 
 Two fresh clones of commit 9902ca2, each with ``build/`` a link to an empty folder of its own, ran
 ``make signoff SIGNOFF_RECORD=--record NUM_CORES=7`` with an empty HOME: ``release-1.1`` from 14:27,
@@ -148,7 +148,7 @@ On the routed block with the flow's parasitics (before the ECO):
 - The flow's own report reads setup +44.0 ps at SS.
 
 The closure ECO of ``release-1.1``
----------------------------------
+----------------------------------
 
 The clock slew guard passed (40.1 ps). No sink was moved, no leaf net split and no clock cell changed.
 Hold repair, with 15 ps of margin between registers and 30 ps into the SRAM inputs, found 4,565
@@ -544,5 +544,124 @@ The first clone took 126 minutes to the flow's GDS on seven threads, twelve in d
 minutes) and the own checks of the first wave followed in 63 minutes, and the pair's wave after. The
 twin waited from 03:57 to 06:02 with its flow routing held, and routed in 70 minutes at the lowest CPU
 priority beside the first clone's sign-off. One clone alone thus takes about five hours, and two
-with their detailed routing kept apart about six and a half, more than a working session leaves
-after its start; the twin's ECO and sign-off, not shown, are what remains of this proof.
+with their detailed routing kept apart about six and a half, more than the machine's runs
+are left to go on for between stops; the twin's ECO and sign-off, not shown, are what remains of this proof.
+
+Runs ``rc-16dcf6f`` (its end) and ``rc-16dcf6f-3`` (release 1.1)
+=================================================================
+
+The end of ``rc-16dcf6f``
+-------------------------
+
+A stop of every run on the machine ended ``make signoff`` of ``rc-16dcf6f`` in its
+second wave, in the pair's sign-off DRC; the first wave and everything before it had finished and
+passed. The steps of that wave then ran in its clone, in the order of ``make signoff`` and with the same
+variables (``SIGNOFF_RECORD=--record NUM_CORES=7``, empty HOME), one make each: ``signoff-pair``,
+``pair-timing pair-views``, ``pair-grid-ir``. Nothing before them was redone (every stamp was up to
+date by content). So ``rc-16dcf6f`` ran ``make signoff`` through in two invocations, not one.
+
+- ``tower_rwc_pair``: SIGNOFF OPEN, 25 checks pass; open ``ir`` and ``slack``, the two 'tool:' rows of
+  ``signoff/pending``, with the figures of ``rc-4ce3fbc`` (output setup -313.3 ps and input hold
+  -233.7 ps at SS, counted from the pair's clock ports; drop 4.35% on VDD and 4.36% on VSS, drawn on one
+  row). Mutants 26 of 30 and 19 of 20 control; LVS and DRC pass (31 minutes for DRC on 141 of 702
+  windows).
+- ``make pair-timing``: PASS at SS and FF. Across the seam setup +552.4 ps at SS and hold +65.1 ps at
+  FF; over the whole pair, inside both instances, setup +14.4 ps at SS and hold +12.3 ps at FF.
+- ``make pair-views``: PASS, the seam on the views within -7.7 / +5.2 ps (setup / hold) of flat
+  timing at SS and -8.5 / +4.7 ps at FF; its bad-input case fails as it should.
+- ``make pair-grid-ir``: PASS, 0.130% on VSS against 0.5%; its bad-input case fails as it should.
+- ``signoff run signoff/tower_rwc.toml --release --out build/signoff/release_tower_rwc``: SIGNOFF PASS,
+  28 checks, ``record`` among them (26 minutes on eight jobs).
+
+Run ``rc-16dcf6f-3``
+--------------------
+
+A third fresh clone of 16dcf6f, with ``build/`` a link to an empty folder of its own, ran ``make
+signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12`` once, with an empty HOME, from 08:00, the
+only block routing on the machine (the twin's ECO, below, waited for its ECO to route). It ran through
+in one pass: every step passed.
+
+Every stage database and both GDS equal those of ``rc-16dcf6f`` byte for byte (the GDS with their
+dates left out, by ``tools/stage_digest.py``, which zeroes the header's dates and reads every other
+byte), as listed above for ``rc-16dcf6f`` and its twin: ``5_1_grt.odb`` ``023f6c87...``,
+``6_final.odb`` ``79b731df...``, the ECO's ``eco_placed.odb`` ``05e6b564...`` and ``6_final.odb``
+``d6926c5c...``, the flow's GDS ``2b9cc9848ec0460bd41d6cdbd0fa6d7e32d084315ab8c3eb7766487fd2aaac1c``
+and the ECO's GDS ``1fd5b0bd99a8298f0a81b0d88a85d0a4171eb2beaca95061bbf7ee6c27b4522c``. ``make
+stage-digests`` of both clones (25 lines each) agree line for line.
+
+Its steps, from the start at 08:00: the flow's GDS at 10:03 (123 minutes; detailed routing on twelve
+threads, 22,608 violations after the first pass and 0 after the fifth, as in ``rc-16dcf6f``), the
+ECO's GDS at 11:07, the views at 11:14, the first wave (block sign-off, final and own checks,
+check-views, the pair's flow) to 12:08, and the pair's wave to 12:53 (``make signoff`` ended with "every step passed" after 4 hours 53 minutes).
+
+- ECO: the clock slew guard read 40.3 ps at TT (``u_dump.u_dump_gate.u_icg/CLK``) against 54 and
+  passed; no sink moved, no leaf net split, no clock cell changed. Hold repair found 391 endpoints and
+  legalized 508 new or resized cells with a free site on each side (505 hold buffers and 3 slew
+  buffers); 460 nets of its own and 19,838 by the pin access check were unrouted, and one routing
+  round took the block from 25,367 violations after its first pass to 0 (1,663, 955, 28, 2 and 2 in
+  between), with no DRT-1231.
+- ``tower_rwc``: SIGNOFF PASS, 27 checks. Setup at SS +48.2 ps (``north_ready`` to
+  ``u_queue.north_index[8]``), in shift mode +275.5 ps; at TT +154.3 ps, at FF +204.0 ps. Hold at FF
+  +11.7 ps (``u_lags.counted_q[4]`` to the SI pin of ``u_lags.sample_q[5]``), at TT +22.2 ps, at SS
+  +34.9 ps. Clock pin slew at TT 39.1 ps; clock skew 53.1 ps; port register skew 18.8 ps. IR drop
+  0.88% (6.1 mV), power 73.3 mW at TT, 80,688 cells, 58.4% of the core. Lines 100%, branches 99.2%;
+  mutants 30 of 30 and 20 of 20 control; DRC 0 judged markers (20,938 stock markers on 68 of 338
+  windows), LVS and routing pass.
+- ``signoff run signoff/tower_rwc.toml --release --out build/signoff/release_tower_rwc``, started
+  once the block's sign-off had passed and run beside the waves: SIGNOFF PASS, 28 checks, ``record``
+  among them (38 minutes on six jobs).
+- ``make check-views``: PASS, the views within 2.1 ps of the routed block at SS, 1.7 at TT and 1.5 at
+  FF, over 1,104 arcs a corner; the damaged views fail on each damaged item.
+- ``make final-checks`` and ``make own-checks``: PASS, each bad-input case failing as it should. Scan
+  flush through all eight chains; ``tools/clock_report.tcl``: ``clk`` insertion 325.3 ps and skew 56.0
+  ps, ``aclk`` 319.0 and 11.3 ps, west and east port registers within 5.3 ps (308.3 to 313.6 ps, none
+  west later), north port registers 280.9 to 285.3 ps against the ``clk`` mean of 294.7 ps; SLVT 11.7%
+  of 80,688 cells; every pass-through signal has two registers; the reset check passes. ``make
+  hold-margin`` at FF, both modes: +11.7 ps between registers over 31,998 pins (floor 5) and +22.0 ps
+  into the SRAMs over 700 pins (floor 20, ``u_banks.bank0.u_macro/wd_in[9]``).
+- ``tower_rwc_pair``: SIGNOFF OPEN, 25 checks pass; open ``ir`` and ``slack`` only, the two 'tool:'
+  rows of ``signoff/pending``, tried again with the figures of ``rc-16dcf6f`` (output setup -313.3 ps
+  and input hold -233.7 ps at SS; drop 4.35% on VDD and 4.36% on VSS). Mutants, LVS and DRC pass.
+- ``make pair-timing``: PASS at SS and FF. Across the seam setup +552.4 ps at SS and hold +65.1 ps at
+  FF; over the whole pair, inside both instances, setup +14.4 ps at SS and hold +12.3 ps at FF.
+- ``make pair-views``: PASS, the seam on the views within -7.7 / +5.2 ps (setup / hold) of flat timing
+  at SS and -8.5 / +4.7 ps at FF; its bad-input case fails as it should.
+- ``make pair-grid-ir``: PASS, 0.130% on VSS against 0.5%; its bad-input case fails as it should.
+- ``make stage-digests``: the 25 lines (23 databases, the flow's and the ECO's GDS) equal those of
+  ``rc-16dcf6f``.
+
+Hand-off
+--------
+
+``make -j4 handoff HANDOFF_RUN=rc-16dcf6f-3 NUM_CORES=7 ROUTE_CORES=12`` ran in a clean work tree of
+16dcf6f on the run's build, so that ``runs/signoff.csv`` as rewritten by ``--record`` stayed out of the
+checkout; a dry run first showed that no flow step would be redone. It wrote the 14 files and the
+manifest into ``build/handoff`` in 6 minutes, beside the pair's sign-off. The manifest names commit
+``16dcf6fe3b16``, run ``rc-16dcf6f-3`` and the database ``d6926c5c...``. The GDS, LEF, netlist, pin
+list, both SDC and all six Liberty views are equal byte for byte to those that the sign-off runs read;
+the SPEF is equal but for its ``*DATE`` line. ``runs/signoff.csv`` holds the figures that ``--record``
+wrote in this run for both levels.
+
+The twin's ECO
+--------------
+
+The stop that cut ``rc-16dcf6f`` also ended its twin after the flow's GDS, in the ECO's routing
+session. ``make eco`` then ran again in the twin's clone (same variables, lowest CPU
+priority) once ``rc-16dcf6f-3``'s ECO had routed. Its first attempt was ended at 12:08, when available
+memory fell under 3 GB beside ``rc-16dcf6f-3``'s sign-off, and it was started again at 12:27. Its
+``eco_placed.odb`` is ``05e6b564...``, equal to both other clones'. Its routing had not ended when this
+was recorded, so the twin has no ECO GDS here.
+
+What the proof shows, and what it does not
+------------------------------------------
+
+Two fresh clones of 16dcf6f at paths of different length (``rc-16dcf6f`` and ``rc-16dcf6f-3``), the
+address space laid out at random, wrote equal databases at every stage and equal GDS, and on each
+``tower_rwc`` passed sign-off and ``--release`` and ``tower_rwc_pair`` ended OPEN on its two 'tool:'
+rows only, with ``make pair-timing``, ``make pair-views``, ``make pair-grid-ir`` and every own check
+passing. ``rc-16dcf6f-3`` ran ``make signoff`` through in one pass. ``rc-16dcf6f`` did not: a stop of every
+run on the machine cut it in its last wave, and that wave ran in a second invocation. One
+clone alone takes about five hours (``rc-16dcf6f-3``: 4 hours 53 minutes), and two with their detailed routing
+kept apart about six and a half, more than the machine's runs are left to go on for between stops; an uninterrupted second pass has
+not run.
+

@@ -383,7 +383,7 @@ standard cells and macros, without fill.
      - :doc:`17_release_1_1`
    * - rc-16dcf6f
      - 16dcf6f on a clean clone (NUM_CORES=7, ROUTE_CORES=12)
-     - flow to GDS and ECO (one routing round, no tree edit), both GDS equal to rc-4ce3fbc's without dates; views, block sign-off (SIGNOFF PASS), final and own checks pass
+     - flow to GDS and ECO (one routing round, no tree edit), both GDS equal to rc-4ce3fbc's without dates; block SIGNOFF PASS and --release PASS, pair OPEN on its two 'tool:' rows, every own check passes (make signoff in two invocations: a stop cut its pair wave)
      - +48.2
      - 0
      - +11.7
@@ -400,4 +400,14 @@ standard cells and macros, without fill.
      - n/a
      - n/a
      - not measured
+     - :doc:`17_release_1_1`
+   * - rc-16dcf6f-3
+     - 16dcf6f on a third clean clone (NUM_CORES=7, ROUTE_CORES=12); release 1.1
+     - make signoff in one pass: every stage database and both GDS equal to rc-16dcf6f's; block SIGNOFF PASS and --release PASS, pair OPEN on its two 'tool:' rows, every own check passes; hand-off set written
+     - +48.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 17,979
      - :doc:`17_release_1_1`

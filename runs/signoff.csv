@@ -1,29 +1,29 @@
 name,figure,value
 tower_rwc,bench_frame_cycles,8192
-tower_rwc,cell_area_um2,10466.8
+tower_rwc,cell_area_um2,10851.6
 tower_rwc,core_area_um2,30797.6
 tower_rwc,die_area_um2,31606.6
 tower_rwc,excepted_endpoints,5104
 tower_rwc,exceptions,6
-tower_rwc,hold_slack_ns,0.007088
+tower_rwc,hold_slack_ns,0.011736
 tower_rwc,max_delays_ns,1
 tower_rwc,period_ns,1
-tower_rwc,power_mw,71.8202
-tower_rwc,setup_slack_ns,0.049206
+tower_rwc,power_mw,73.2748
+tower_rwc,setup_slack_ns,0.048187
 tower_rwc,synth_cells,74595
 tower_rwc,timed_endpoints,44304
-tower_rwc,wire_length_um,343057
+tower_rwc,wire_length_um,347042
 tower_rwc_pair,bench_frame_cycles,8192
 tower_rwc_pair,cell_area_um2,33.534
 tower_rwc_pair,core_area_um2,68222.3
 tower_rwc_pair,die_area_um2,68498.5
 tower_rwc_pair,excepted_endpoints,16
 tower_rwc_pair,exceptions,6
-tower_rwc_pair,hold_slack_ns,-0.262985
+tower_rwc_pair,hold_slack_ns,-0.233677
 tower_rwc_pair,max_delays_ns,1
 tower_rwc_pair,period_ns,1
-tower_rwc_pair,power_mw,143.708
-tower_rwc_pair,setup_slack_ns,-0.319229
+tower_rwc_pair,power_mw,146.617
+tower_rwc_pair,setup_slack_ns,-0.313309
 tower_rwc_pair,synth_cells,0
 tower_rwc_pair,timed_endpoints,738
 tower_rwc_pair,wire_length_um,3644.93

@@ -8,100 +8,94 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc](runs/release.png)
+![Routed tower_rwc, release 1.1](runs/rc_4ce3fbc.png)
 
-The routed block of run `release-1.0` (die 126.144 x 250.560 um): bank macros in the middle band with their pins
-facing the two channels, queue macros in the north corners, the lag array and code line in the south
-band, and the stream pins halfway up the south band on both edges.
+The routed block of release 1.1 (run `rc-16dcf6f-3`; the picture was drawn from run `rc-4ce3fbc`, whose
+GDS is equal, and the one drawn from `rc-16dcf6f-3`'s database is equal to it byte for byte). Die
+126.144 x 250.560 um: bank macros in the middle band with their pins facing the two channels, queue
+macros in the north corners, the lag array and code line in the south band, and the stream pins
+halfway up the south band on both edges.
 
-## Toward release 1.1 (not released)
+## Release 1.1
 
-Release 1.0 below stays the signed-off release. The candidate for 1.1 is commit 16dcf6f; its record is
-[runs/17_release_1_1.rst](runs/17_release_1_1.rst), and the picture below is its routed block (the
-same layout as run `rc-4ce3fbc`, GDS equal with dates left out). A clean clone of 16dcf6f ran `make
-signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` with an empty `build/` in run
-`rc-16dcf6f`:
+Release 1.1 is commit 16dcf6f. Its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and
+its run is `rc-16dcf6f-3`: a fresh clone of 16dcf6f with an empty `build/` and an empty HOME ran `make
+signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` once, through in one pass.
 
-![Routed tower_rwc, run rc-4ce3fbc](runs/rc_4ce3fbc.png)
-
-- `tower_rwc`: SIGNOFF PASS (27 checks). Setup +48.2 ps at SS (`north_ready` to
-  `u_queue.north_index[8]`), hold +11.7 ps at FF between registers (a scan path in the lag array),
-  clock pin slew 39.1 ps at TT (target 54, limit 60), IR drop 0.88%; the views are within 2.1 ps of
-  the routed block.
-- The ECO moved no sink, split no leaf and routed in one round: 505 hold buffers, 460 nets of its own
-  and 19,838 nets unrouted by the pin access check, 0 violations after the sixth pass, no DRT-1231.
-- Repeatability: the global routing step's `repair_timing` left a repeated entry in an access point's
-  list of pins in some runs and not in others, at any thread count and with the address space fixed
-  as well, once the checkout lay elsewhere (runs `grt-twice`, `grt-aslr`). The step now ends with pin
-  access from scratch (run `grt-access`); a second clean clone at a longer path is run
-  `rc-16dcf6f-twin`.
-- Every database of the flow, synthesis to the routed `6_final.odb`, and the flow's GDS (dates left
-  out) are equal byte for byte in both clones; the first clone's flow and ECO GDS are also those of
-  run `rc-4ce3fbc` (seven routing threads there, twelve here). Detailed routing takes
-  `ROUTE_CORES` threads, one session at a time on the machine.
-- Every own check passes on `rc-16dcf6f` (scan flush, clock report: `clk` insertion 325.3 ps and skew
-  56.0 ps; hold margin at FF +11.7 ps between registers and +22.0 ps into the SRAMs, floors 5 and 20;
-  SLVT 11.7%; pass-through; reset check).
-- `tower_rwc_pair` was built on it. Its sign-off, running when this was written, had both 'tool:'
-  rows open again (port slack counted from the pair's clock ports: output setup -313.3 ps and input
-  hold -233.7 ps at SS; drop 4.35% on VDD, drawn on one row) and every other finished check passed;
-  `make pair-timing`, `make pair-views` and `make pair-grid-ir` had not run on the candidate.
-- Not closed, so 1.1 is not released: the twin's ECO, GDS and sign-off, `--release` on the candidate,
-  and `make handoff` have not run; both clones' `make signoff` has to run through in one pass.
+- `tower_rwc` is signed off: SIGNOFF PASS (27 checks), and SIGNOFF PASS with `--release` (28 checks).
+- `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows only (below); `make
+  pair-timing`, `make pair-views` and `make pair-grid-ir` stand in and pass.
+- The hand-off set comes from `make handoff HANDOFF_RUN=rc-16dcf6f-3`, run in a clean work tree of
+  16dcf6f on that run's build; its manifest names each file with the commit and run. Nothing of the
+  set is committed.
+- The flow repeats: every stage database, `1_synth.odb` to the ECO's `6_final.odb`, and both GDS
+  (the flow's and the ECO's, dates left out by `tools/stage_digest.py`) are equal byte for byte in
+  runs `rc-16dcf6f` and `rc-16dcf6f-3`, two fresh clones at different paths (`make stage-digests`);
+  a third clone, `rc-16dcf6f-twin`, agrees through the flow's GDS. ECO GDS SHA-256
+  `1fd5b0bd99a8298f0a81b0d88a85d0a4171eb2beaca95061bbf7ee6c27b4522c`.
+- The clock step alone meets the clock pin slew target (39.1 ps at TT against 54), and the closure
+  ECO moved no sink, split no leaf net, changed no clock cell and routed in one round (505 hold
+  buffers; 19,838 nets unrouted by its pin access check; no DRT-1231).
+- Hold at FF on the routed block: +11.7 ps between registers (floor 5) and +22.0 ps into every SRAM
+  input pin (floor 20, a guard band for the typical-only SRAM view); +12.3 ps inside the flat pair.
+- Run `rc-16dcf6f` signed off both levels with the same figures, but a stop of every run on the machine
+  cut its `make signoff` in the pair's sign-off, and the rest of that wave ran in a second
+  invocation on its build (nothing before it redone). One clone, not two, has run `make signoff`
+  through in one uninterrupted pass.
 
 ## Release 1.0
 
 Release 1.0 is commit 45ad23c. Its record is [runs/16_release.rst](runs/16_release.rst).
 
 - `tower_rwc` is signed off: SIGNOFF PASS (28 checks), and SIGNOFF PASS with `--release`, in run `release-1.0`.
-- `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows (below); `--release` fails on
+- `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows; `--release` fails on
   them, since nothing may be open there.
-- The hand-off set comes from `make handoff HANDOFF_RUN=release-1.0` on that run's database; its manifest names
-  each file with the commit and run. Nothing of the set is committed.
+- The hand-off set comes from `make handoff HANDOFF_RUN=release-1.0` on that run's database.
+- Its figures differ from release 1.1's in: setup +49.2 ps at SS; hold at FF +7.1 ps into an SRAM
+  data pin and +7.6 ps between registers; clock pin slew 57.6 ps at TT; `clk` insertion 331.4 ps and
+  skew 66.4 ps; IR drop 1.17%; 75,794 routed cells, 57.1% of the core. Its flow did not repeat from
+  one clean clone to the next from the clock tree step on, and its ECO moved clock sinks and needed a
+  second routing round (see [runs/16_release.rst](runs/16_release.rst)).
 
 ## Status
 
-Figures below come from run `release-1.0`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of
-commit 47361f3 with an empty `build/`, on eight threads. The flow ran to GDS in 66 min; the closure ECO
-then moved the dump clock gate onto a leaf net and was stopped. Commit 45ad23c mends that, and the same
-clone ran `make signoff` again at 45ad23c on its build, whose flow was up to date by content: the ECO
-(two routing rounds), the views, both levels' sign-off and every own check passed in 91 min. A second
-clean clone, run `release-clone` (commit e997bd2, second pass at 47361f3), signed the block off as well
-(see [runs/16_release.rst](runs/16_release.rst)).
+Figures below come from run `rc-16dcf6f-3` (release 1.1, commit 16dcf6f): `make signoff
+SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` on a fresh clone with an empty `build/`. The flow
+ran to GDS in 123 min, the closure ECO to its GDS in 64 more, and views, both levels' sign-off and
+every own check in 106 (the pair's sign-off beside them); 4 h 53 min in all more.
 
-**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (28 checks), and
-with `--release` SIGNOFF PASS (29 checks), on run `release-1.0`. Every own check passes on the same database.
-The block is laid out from the frozen RTL (commit 415c454) with the north port's skid register (commits
-22a108b and 509fedb), a die width on the 1.728 um track grid, output buffers placed after scan
-stitching, and the closure ECO's clock and hold repair.
+**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (27 checks), and
+with `--release` SIGNOFF PASS (28 checks), on run `rc-16dcf6f-3`. Every own check passes on the same
+database. The block is laid out from the frozen RTL (commit 415c454) with the north port's skid
+register (commits 22a108b and 509fedb).
 
-**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN (26 checks pass), with two 'tool:' rows in
+**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN (25 checks pass), with two 'tool:' rows in
 `signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row), both
 tried again in this run. Flat timing (`make pair-timing`), the views against flat timing (`make
 pair-views`) and the grid drop with the block's feed points (`make pair-grid-ir`) stand in and pass.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +49.2 ps (shift mode +286.5 ps) | `release-1.0` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.1 ps into an SRAM data pin (an estimate, typical SRAM view); +7.6 ps between registers | `release-1.0` |
-| `north_ready` paths at SS on the routed block | >= 40 ps | +54.5 ps on sign-off parasitics | `release-1.0` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `release-1.0` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `release-1.0` |
-| Cells | 100,000 in the limit file | 74,595 synthesized; 75,794 placed without fill | `release-1.0` |
-| Utilization | 56% at the start | 56.13% at floorplan, 57.1% routed | `release-1.0` |
-| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `release-1.0` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | 331.4 ps, 66.4 ps (clk alone 66.4), 6.3 ps on extracted parasitics (`tools/clock_report.tcl`) | `release-1.0` |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 57.6 ps | `release-1.0` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 | `release-1.0` |
-| SLVT share | <= 35% of cells | 12.2% of 75,794 routed cells (`tools/slvt_share.py`) | `release-1.0` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 1.17% (8.2 mV) | `release-1.0` |
-| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 2.0 ps of 1,104 arcs a corner (`make check-views`) | `release-1.0` |
-| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +551.1 ps at SS, hold +67.4 ps at FF; inside: setup +22.5 ps at SS, hold +7.1 ps at FF (`make pair-timing`) | `release-1.0` |
-| Pair on the views against flat, across the seam | within 10 ps | -7.7 / +5.2 ps (setup / hold) at SS, -8.4 / +4.7 ps at FF (`make pair-views`) | `release-1.0` |
-| Pair grid static drop, current at the block's feed points | 0.5% | 0.127% (`make pair-grid-ir`) | `release-1.0` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `release-1.0` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `release-1.0` |
-| DRC, LVS, routing | clean | 0 judged markers (20,793 stock markers), LVS and routing pass | `release-1.0` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +48.2 ps (shift mode +275.5 ps); TT +154.3, FF +204.0 | `rc-16dcf6f-3` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +11.7 ps between registers (TT +22.2, SS +34.9); +22.0 ps into an SRAM data pin (an estimate, typical SRAM view) | `rc-16dcf6f-3` |
+| `north_ready` paths at SS on the routed block | >= 40 ps | +48.2 ps on sign-off parasitics (the block's worst setup path, `north_ready` to `u_queue.north_index[8]`) | `rc-16dcf6f-3` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `rc-16dcf6f-3` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `rc-16dcf6f-3` |
+| Cells | 100,000 in the limit file | 74,595 synthesized; 80,688 routed without fill | `rc-16dcf6f-3` |
+| Utilization | 56% at the start | 56.13% at floorplan, 58.4% routed | `rc-16dcf6f-3` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `rc-16dcf6f-3` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | `clk` 325.3 ps and 56.0 ps, `aclk` 319.0 ps and 11.3 ps, 5.3 ps on extracted parasitics (`tools/clock_report.tcl`) | `rc-16dcf6f-3` |
+| Clock pin slew at TT (sign-off) | <= 60 ps (54 ps from the tree alone) | 39.1 ps; sign-off's clock skew 53.1 ps, port register skew 18.8 ps | `rc-16dcf6f-3` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 (280.9 to 285.3 ps against a mean of 294.7 ps) | `rc-16dcf6f-3` |
+| SLVT share | <= 35% of cells | 11.7% of 80,688 routed cells (`tools/slvt_share.py`) | `rc-16dcf6f-3` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 0.88% (6.1 mV) | `rc-16dcf6f-3` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 2.1 ps of 1,104 arcs a corner (`make check-views`) | `rc-16dcf6f-3` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +552.4 ps at SS, hold +65.1 ps at FF; inside: setup +14.4 ps at SS, hold +12.3 ps at FF (`make pair-timing`) | `rc-16dcf6f-3` |
+| Pair on the views against flat, across the seam | within 10 ps | -7.7 / +5.2 ps (setup / hold) at SS, -8.5 / +4.7 ps at FF (`make pair-views`) | `rc-16dcf6f-3` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.130% (`make pair-grid-ir`) | `rc-16dcf6f-3` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `rc-16dcf6f-3` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `rc-16dcf6f-3` |
+| DRC, LVS, routing | clean | 0 judged markers (20,938 stock markers), LVS and routing pass | `rc-16dcf6f-3` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
@@ -111,15 +105,14 @@ Open:
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in).
-- The released block (1.0) came from a flow that did not repeat from clone to clone from the clock tree
-  on. The candidate's flow (4ce3fbc) repeats through the clock tree step in two clean clones and signs
-  the block off in run `rc-4ce3fbc`, but its global routing database differs from run to run in access
-  point bookkeeping (above), and the second clone has not run through to sign-off.
-- The worst hold at FF (+7.1 ps) ends on an SRAM's data pin and rests on the typical SRAM view; the
-  worst between registers is +7.6 ps. The candidate's block has +11.7 ps between registers and
-  +22.0 ps into the SRAMs (`make hold-margin`, run `rc-4ce3fbc`).
-- The clock pin slew at TT is 57.6 ps against 60 on the released block; the candidate's is 39.1 ps.
-- The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates.
+- Of the two clean clones whose databases and GDS agree, `rc-16dcf6f-3` ran `make signoff` in one
+  pass and `rc-16dcf6f` in two (a stop cut its pair wave); a second uninterrupted pass has not run.
+  One clone takes about five hours alone, and two with their detailed routing kept apart (each peaks
+  near 27 GB of the machine's 48) about six and a half.
+- The closure ECO's pin access check unroutes 19,838 nets besides its own 460, so its one routing
+  round takes 49 minutes on twelve threads; the ECO's hold buffers are 505.
+- The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates; hold into the SRAM
+  pins carries a 20 ps guard band for it.
 
 ## Layout of the repository
 
