@@ -649,8 +649,9 @@ The stop that cut ``rc-16dcf6f`` also ended its twin after the flow's GDS, in th
 session. ``make eco`` then ran again in the twin's clone (same variables, lowest CPU
 priority) once ``rc-16dcf6f-3``'s ECO had routed. Its first attempt was ended at 12:08, when available
 memory fell under 3 GB beside ``rc-16dcf6f-3``'s sign-off, and it was started again at 12:27. Its
-``eco_placed.odb`` is ``05e6b564...``, equal to both other clones'. Its routing had not ended when this
-was recorded, so the twin has no ECO GDS here.
+``eco_placed.odb`` is ``05e6b564...``, equal to both other clones'. Its routing had passed 25,367 and
+1,663 violations, the counts of the other two clones, and had not ended when this was recorded, so
+the twin has no ECO GDS here.
 
 What the proof shows, and what it does not
 ------------------------------------------
