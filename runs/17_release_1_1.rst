@@ -653,6 +653,40 @@ memory fell under 3 GB beside ``rc-16dcf6f-3``'s sign-off, and it was started ag
 1,663 violations, the counts of the other two clones, and had not ended when this was recorded, so
 the twin has no ECO GDS here.
 
+Run ``rc-16dcf6f-4``
+--------------------
+
+A fourth fresh clone of 16dcf6f, with ``build/`` a link to an empty folder of its own, ran ``make
+signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12`` once, with an empty HOME, from 15:14, the
+only flow on the machine (beside it, during its synthesis, ran only the four-minute retry of the pair's
+two 'tool:' rows below). It ran through in one pass: every step passed.
+
+Its steps: the flow's GDS at 17:21 (127 minutes), the ECO's GDS at 18:37, the views at 18:44, the
+first wave to 19:31, and the pair's wave to 20:16 (``make signoff`` ended with "every step passed" after
+5 hours 3 minutes). ``signoff run signoff/tower_rwc.toml --release --out build/signoff/release_tower_rwc -j 6``
+started once the block's sign-off had written its status, beside the waves.
+
+- ``make stage-digests``: its 25 lines (23 databases, the flow's and the ECO's GDS, the GDS with their
+  dates left out) equal those of ``rc-16dcf6f`` and ``rc-16dcf6f-3`` line for line, ECO GDS
+  ``1fd5b0bd99a8298f0a81b0d88a85d0a4171eb2beaca95061bbf7ee6c27b4522c`` and flow GDS
+  ``2b9cc9848ec0460bd41d6cdbd0fa6d7e32d084315ab8c3eb7766487fd2aaac1c``.
+- ECO: as in ``rc-16dcf6f-3``: the clock slew guard read 40.3 ps at TT and passed, 460 nets of its own and 19,838 by the pin access check unrouted, one
+  routing round from 25,367 violations after its first pass to 0 (1,663, 955, 28, 2 and 2 in
+  between), no DRT-1231, no tree edit.
+- ``tower_rwc``: SIGNOFF PASS, 27 checks, with ``rc-16dcf6f-3``'s figures: setup +48.2 ps at SS
+  (``north_ready`` to ``u_queue.north_index[8]``), hold +11.7 ps at FF (``u_lags.counted_q[4]`` to the
+  SI pin of ``u_lags.sample_q[5]``), power 73.3 mW at TT; the figures that ``--record`` wrote into its
+  ``runs/signoff.csv`` equal those of ``rc-16dcf6f-3`` (the committed file) line for line.
+- ``--release``: SIGNOFF PASS, 28 checks, 19:14 to 19:54 on six jobs.
+- ``make check-views``, ``make final-checks`` and ``make own-checks``: PASS (SLVT 11.7% of 80,688
+  cells; ``make hold-margin`` at FF +11.7 ps between registers over 31,998 pins and +22.0 ps into the
+  SRAMs over 700 pins), each bad-input case failing as it should.
+- ``tower_rwc_pair``: SIGNOFF OPEN, 25 checks pass; open ``ir`` and ``slack`` only, the two 'tool:'
+  rows (drop 4.35% on VDD and 4.36% on VSS).
+- ``make pair-timing``: PASS; seam setup +552.4 ps at SS and hold +65.1 ps at FF, inside the
+  instances setup +14.4 ps at SS and hold +12.3 ps at FF. ``make pair-views``: PASS, -7.7 / +5.2 ps at
+  SS and -8.5 / +4.7 ps at FF. ``make pair-grid-ir``: PASS, 0.130% on VSS.
+
 What the proof shows, and what it does not
 ------------------------------------------
 
@@ -660,9 +694,25 @@ Two fresh clones of 16dcf6f at paths of different length (``rc-16dcf6f`` and ``r
 address space laid out at random, wrote equal databases at every stage and equal GDS, and on each
 ``tower_rwc`` passed sign-off and ``--release`` and ``tower_rwc_pair`` ended OPEN on its two 'tool:'
 rows only, with ``make pair-timing``, ``make pair-views``, ``make pair-grid-ir`` and every own check
-passing. ``rc-16dcf6f-3`` ran ``make signoff`` through in one pass. ``rc-16dcf6f`` did not: a stop of every
-run on the machine cut it in its last wave, and that wave ran in a second invocation. One
-clone alone takes about five hours (``rc-16dcf6f-3``: 4 hours 53 minutes), and two with their detailed routing
-kept apart about six and a half, more than the machine's runs are left to go on for between stops; an uninterrupted second pass has
-not run.
+passing. ``rc-16dcf6f`` did not run ``make signoff`` in one pass: a stop of every run on the machine cut
+it in its last wave, and that wave ran in a second invocation. ``rc-16dcf6f-3`` and ``rc-16dcf6f-4``,
+two more fresh clones, each ran ``make signoff`` through in one uninterrupted pass, each alone on the
+machine and so with no detailed routing overlapping, and their stage databases and GDS equal those of
+``rc-16dcf6f`` and each other's. So two clean clones of one commit, at the same ``NUM_CORES`` and
+``ROUTE_CORES``, give equal databases at every stage and equal GDS and each sign the block off in one
+pass.
 
+What this does not show: equal results at other thread counts (the recipe pins ``NUM_CORES`` and
+``ROUTE_CORES``, and only the clock step was compared at another count), on another machine, or with
+another build of the tools.
+
+Retry of the pair's 'tool:' rows
+--------------------------------
+
+With signoff 1.6d, ``signoff run signoff/tower_rwc_pair.toml --only slack,ir`` on ``rc-16dcf6f-3``'s
+folders (its own ``--out``, 15:16 to 15:20) read what the two rows of ``signoff/pending`` describe, to the
+tenth of a ps and of a percent: output setup -313.3 ps at SS (``u_rwc1/east_q[2]`` to ``east_q[2]``),
+hold -233.7 ps at SS (``axi_wstrb[4]`` to ``u_rwc1/axi_wstrb[0]``), both counted from the pair's clock
+ports while the instances' views carry the block's insertion delay; drop 4.35% on VDD and 4.36% on VSS
+with each instance's current drawn on one row. Both rows stay open as 'tool:' rows, with ``make
+pair-timing`` and ``make pair-grid-ir`` standing in.

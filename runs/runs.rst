@@ -411,3 +411,13 @@ standard cells and macros, without fill.
      - 0
      - 17,979
      - :doc:`17_release_1_1`
+   * - rc-16dcf6f-4
+     - 16dcf6f on a fourth clean clone (NUM_CORES=7, ROUTE_CORES=12)
+     - make signoff in one pass: every stage database and both GDS equal to rc-16dcf6f-3's; block SIGNOFF PASS and --release PASS, pair OPEN on its two 'tool:' rows, every own check passes
+     - +48.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 17,979
+     - :doc:`17_release_1_1`

@@ -20,7 +20,8 @@ halfway up the south band on both edges.
 
 Release 1.1 is commit 16dcf6f. Its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and
 its run is `rc-16dcf6f-3`: a fresh clone of 16dcf6f with an empty `build/` and an empty HOME ran `make
-signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` once, through in one pass.
+signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` once, through in one pass. A second fresh
+clone, run `rc-16dcf6f-4`, did the same, through in one pass, with equal databases, GDS and verdicts.
 
 - `tower_rwc` is signed off: SIGNOFF PASS (27 checks), and SIGNOFF PASS with `--release` (28 checks).
 - `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows only (below); `make
@@ -30,18 +31,18 @@ signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` once, through in one
   set is committed.
 - The flow repeats: every stage database, `1_synth.odb` to the ECO's `6_final.odb`, and both GDS
   (the flow's and the ECO's, dates left out by `tools/stage_digest.py`) are equal byte for byte in
-  runs `rc-16dcf6f` and `rc-16dcf6f-3`, two fresh clones at different paths (`make stage-digests`);
-  a third clone, `rc-16dcf6f-twin`, agrees through the flow's GDS. ECO GDS SHA-256
+  runs `rc-16dcf6f`, `rc-16dcf6f-3` and `rc-16dcf6f-4`, three fresh clones (`make stage-digests`);
+  a fourth, `rc-16dcf6f-twin`, agrees through the flow's GDS. ECO GDS SHA-256
   `1fd5b0bd99a8298f0a81b0d88a85d0a4171eb2beaca95061bbf7ee6c27b4522c`.
 - The clock step alone meets the clock pin slew target (39.1 ps at TT against 54), and the closure
   ECO moved no sink, split no leaf net, changed no clock cell and routed in one round (505 hold
   buffers; 19,838 nets unrouted by its pin access check; no DRT-1231).
 - Hold at FF on the routed block: +11.7 ps between registers (floor 5) and +22.0 ps into every SRAM
   input pin (floor 20, a guard band for the typical-only SRAM view); +12.3 ps inside the flat pair.
-- Run `rc-16dcf6f` signed off both levels with the same figures, but a stop of every run on the machine
-  cut its `make signoff` in the pair's sign-off, and the rest of that wave ran in a second
-  invocation on its build (nothing before it redone). One clone, not two, has run `make signoff`
-  through in one uninterrupted pass.
+- `rc-16dcf6f-3` and `rc-16dcf6f-4` each ran `make signoff` through in one uninterrupted pass, alone
+  on the machine (4 h 53 min and 5 h 3 min), each with block SIGNOFF PASS and `--release` PASS, the pair
+  OPEN on its two 'tool:' rows only, and every own check passing. Run `rc-16dcf6f` signed off both
+  levels with the same figures in two invocations (a stop cut its pair wave).
 
 ## Release 1.0
 
@@ -104,11 +105,8 @@ Open:
 
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
-  at one row (`make pair-grid-ir` stands in).
-- Of the two clean clones whose databases and GDS agree, `rc-16dcf6f-3` ran `make signoff` in one
-  pass and `rc-16dcf6f` in two (a stop cut its pair wave); a second uninterrupted pass has not run.
-  One clone takes about five hours alone, and two with their detailed routing kept apart (each peaks
-  near 27 GB of the machine's 48) about six and a half.
+  at one row (`make pair-grid-ir` stands in). Tried again with signoff 1.6d on `rc-16dcf6f-3`'s
+  folders: the same figures.
 - The closure ECO's pin access check unroutes 19,838 nets besides its own 460, so its one routing
   round takes 49 minutes on twelve threads; the ECO's hold buffers are 505.
 - The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates; hold into the SRAM
