@@ -2,13 +2,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # BLOCK FLOW SETTINGS
-DESIGN        = tower_rwc
+# The block: tower_rwc (32 bins) or its 48-bin grade tower_rwc_l64, whose top module lies in rtl/l64.
+# Both grades share the units, the constraints and the flow library in flow/common.
+DESIGN       ?= tower_rwc
 DESIGN_CONFIG = flow/$(DESIGN)/config.mk
 WORK_HOME    ?= build/$(DESIGN)
 STAMPS        = $(WORK_HOME)/stamps
 NUM_CORES    ?= 8
 SDC_FILE     ?= constraints/flow.sdc
-VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv)) $(wildcard rtl/l64/$(DESIGN).sv)
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can extend it. Without
 # DFFHQx4 Yosys maps flops to DFFHQN, which has a scan twin.
@@ -18,6 +20,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Detailed routing runs in one session at a time on the machine, since each peaks near 25 GB, so it
 # takes ROUTE_CORES threads and the other steps NUM_CORES. Two runs repeat only with the same two.
 ROUTE_CORES ?= $(NUM_CORES)
+
+# Every detailed routing session, of either grade and of any checkout, holds this lock.
+ROUTE_LOCK  ?= /var/tmp/tower_rwc_detailed_route.lock
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
@@ -32,21 +37,21 @@ all: final
 # neither the hooks nor the settings. Each stage here hashes its own scripts and its section
 # of config.mk, and runs again when that hash or an earlier stage changes. Sections that no
 # later stage claims count for synthesis, which every stage follows.
-BLOCK_DIR = flow/$(DESIGN)
+FLOW_LIB = flow/common
 
 stage_settings = awk '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } $(1)' $(DESIGN_CONFIG)
 
-synth_inputs       = $(VERILOG_FILES) $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
+synth_inputs       = $(VERILOG_FILES) $(sort $(SDC_FILE) constraints/tower_rwc.sdc)
 synth_settings     = $(call stage_settings,section !~ /^(FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$$/); \
 	echo '$(DONT_USE_CELLS)'
-floorplan_inputs   = $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl \
-	$(BLOCK_DIR)/scan_swap.tcl
+floorplan_inputs   = $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/pdn.tcl \
+	$(FLOW_LIB)/scan_swap.tcl
 floorplan_settings = $(call stage_settings,section == "FLOORPLAN")
-place_inputs       = $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/detail_place.tcl $(BLOCK_DIR)/scan_stitch.tcl
+place_inputs       = $(FLOW_LIB)/place.tcl $(FLOW_LIB)/detail_place.tcl $(FLOW_LIB)/scan_stitch.tcl
 place_settings     = $(call stage_settings,section == "PLACEMENT")
-cts_inputs         = $(BLOCK_DIR)/clock.tcl $(sort $(SDC_FILE) constraints/$(DESIGN).sdc)
+cts_inputs         = $(FLOW_LIB)/clock.tcl $(sort $(SDC_FILE) constraints/tower_rwc.sdc)
 cts_settings       = $(call stage_settings,section == "CLOCK TREE")
-route_inputs       = $(BLOCK_DIR)/global_route.tcl
+route_inputs       = $(FLOW_LIB)/global_route.tcl
 route_settings     = $(call stage_settings,section == "ROUTING")
 final_settings     = $(call stage_settings,section == "FINISHING")
 
@@ -87,7 +92,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(ORFS) do-grt
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -133,16 +138,16 @@ own-checks: $(STAMPS)/synth.done
 # clock_slew.tcl first stops the ECO where a clock pin is over the tree's slew target at TT.
 ECO_RESULTS  = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 ECO_LOGS     = $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
-eco_inputs   = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/clock_slew.tcl
+eco_inputs   = $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_LIB)/clock_slew.tcl
 eco_settings = true
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(BLOCK_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(FLOW_LIB)/clock_slew.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(FLOW_LIB)/eco.tcl ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+	flock $(ROUTE_LOCK) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(FLOW_LIB)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@

@@ -67,7 +67,7 @@ $(PAIR_STAMPS)/cts.done: $(PAIR_STAMPS)/cts.sha $(PAIR_STAMPS)/place.done
 
 pair-route: $(PAIR_STAMPS)/route.done
 $(PAIR_STAMPS)/route.done: $(PAIR_STAMPS)/route.sha $(PAIR_STAMPS)/cts.done
-	$(PAIR_ORFS) do-route
+	flock $(ROUTE_LOCK) $(PAIR_ORFS) do-route
 	touch $@
 
 pair-final: $(PAIR_STAMPS)/final.done

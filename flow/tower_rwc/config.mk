@@ -2,7 +2,8 @@ export DESIGN_NAME     = tower_rwc
 export DESIGN_NICKNAME = tower_rwc
 export PLATFORM        = asap7
 
-BLOCK_DIR = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+# Both grades run the scripts of the common flow library.
+FLOW_LIB = flow/common
 
 # SOURCES AND CONSTRAINTS
 export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -44,9 +45,13 @@ export ABC_AREA        = 0
 export CORE_AREA       = 1.08 1.08 125.064 249.48
 export DIE_AREA        = 0 0 126.144 250.56
 
-export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
-export IO_CONSTRAINTS  = $(BLOCK_DIR)/pins.tcl
-export PDN_TCL         = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/floorplan.tcl
+export IO_CONSTRAINTS  = $(FLOW_LIB)/pins.tcl
+export PDN_TCL         = $(FLOW_LIB)/pdn.tcl
+
+# The south band (lag array, code line and dump) takes 56% of the core height outside the bank
+# band, which leaves the two bands and the channels at about the same density.
+export SOUTH_BAND_SHARE = 0.56
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -55,14 +60,14 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY   = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/detail_place.tcl
 
 # CLOCK TREE
 # clock.tcl runs on both sides of clock_tree_synthesis. Timing repair waits for its second
 # pass, which reads the constraints again against the built tree.
-export PRE_CTS_TCL     = $(BLOCK_DIR)/clock.tcl
-export POST_CTS_TCL    = $(BLOCK_DIR)/clock.tcl
+export PRE_CTS_TCL     = $(FLOW_LIB)/clock.tcl
+export POST_CTS_TCL    = $(FLOW_LIB)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST    = BUFx12_ASAP7_75t_L
 # Leaf clusters. clock.tcl passes them on, since its CTS_ARGS replace the step's own list. The tree is
@@ -84,4 +89,4 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl

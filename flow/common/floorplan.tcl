@@ -59,9 +59,9 @@ foreach b {0 1 2 3} {
 }
 set bank_width [width $bank(0)]
 
-# The south band holds the lag array, code line and dump, and takes 56% of the height outside
-# the bank band. That leaves the two bands and the channels at about the same density.
-set south_height [expr {0.56 * ($core_y1 - $core_y0 - [height $bank(0)])}]
+# The south band holds the lag array, code line and dump. Its share of the height outside the
+# bank band is a block setting.
+set south_height [expr {$::env(SOUTH_BAND_SHARE) * ($core_y1 - $core_y0 - [height $bank(0)])}]
 set bank_y [expr {$core_y0 + round($south_height / $row_height) * $row_height}]
 
 set channel_width [expr {($core_x1 - $core_x0 - 4 * $bank_width) / 2}]

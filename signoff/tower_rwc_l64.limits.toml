@@ -1,0 +1,67 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+related_clocks = [["clk", "aclk"]]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram_256x64 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "east_*"
+modes = ["func"]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "north_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 8192
