@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE \
-	signoff signoff-block signoff-pair final-checks pair-test feed-points
+	signoff signoff-grade signoff-block signoff-pair final-checks pair-test feed-points
 all: final
 
 # STAGE INPUTS
@@ -107,17 +107,17 @@ RESULTS        = $(WORK_HOME)/results/asap7/$(DESIGN)/base
 SIGNOFF_CORES ?= 8
 
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)_test -j $(SIGNOFF_CORES)
 
 pair-test:
-	signoff run signoff/tower_rwc_pair.toml --only lock,design,bench --out build/signoff/pair_test -j $(SIGNOFF_CORES)
+	signoff run signoff/$(PAIR_DESIGN).toml --only lock,design,bench --out build/signoff/$(PAIR_DESIGN)_test -j $(SIGNOFF_CORES)
 
 early: $(STAMPS)/gplace.done
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/$(DESIGN)_early -j $(SIGNOFF_CORES)
 
 # The case damages copies of the placed database (a macro, a pin, the die width) and each must fail.
 floorplan_case_env = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y,\
-	$(name)=$(call flow_value,$(name))) RESULTS_DIR=$(RESULTS) WORK=build/floorplan_case
+	$(name)=$(call flow_value,$(name))) RESULTS_DIR=$(RESULTS) WORK=$(WORK_HOME)/floorplan_case
 
 check-floorplan: $(STAMPS)/gplace.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -159,10 +159,10 @@ VIEW_GDS = $(ECO_RESULTS)/6_final.gds
 # The own checks of the routed block. The scan flush runs on the final database, and the clock
 # report reads the flow's extracted parasitics.
 final-checks: $(STAMPS)/eco.done
-	tests/cases/scan/run.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	WORK=$(WORK_HOME)/scan_case tests/cases/scan/run.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
 	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -no_splash -threads 4 \
 	  -exit tools/clock_report.tcl | grep -v '^\['
-	tests/cases/clock_report/run.sh
+	WORK=$(WORK_HOME)/clock_report_case tests/cases/clock_report/run.sh $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl PLACED_ODB=$(ECO_RESULTS)/6_final.odb
 	tools/slvt_share.py $(ECO_RESULTS)/6_final.v
 	tools/pass_through.py $(ECO_RESULTS)/6_final.v
@@ -174,7 +174,7 @@ final-checks: $(STAMPS)/eco.done
 # finished sign-off run, so in make signoff it follows signoff-block.
 HOLD_MARGIN_RUN  ?= build/signoff/$(DESIGN)
 HOLD_MARGIN_OUT   = $(WORK_HOME)/hold_margin
-hold_margin_inputs = NETLIST=$(HOLD_MARGIN_RUN)/layout/final.v SPEF=$(HOLD_MARGIN_RUN)/parasitics/FF.spef \
+hold_margin_inputs = DESIGN=$(DESIGN) NETLIST=$(HOLD_MARGIN_RUN)/layout/final.v SPEF=$(HOLD_MARGIN_RUN)/parasitics/FF.spef \
 	LIB_FILES="$(view_libs_ff)" REGISTER_FLOOR=5 SRAM_FLOOR=20
 
 .PHONY: hold-margin
@@ -188,13 +188,13 @@ hold-margin:
 	$(hold_margin_inputs) WORK=$(HOLD_MARGIN_OUT)/case tests/cases/hold_margin/run.sh
 
 # STAGE DIGESTS
-# SHA-256 of every stage's database and of the block's GDS, in build/stage_digests.txt, so that two
+# SHA-256 of every stage's database and of the block's GDS, in $(WORK_HOME)/stage_digests.txt, so that two
 # builds of one commit can be compared stage by stage (tools/stage_digest.py leaves the GDS dates out).
 .PHONY: stage-digests
 stage-digests:
 	tests/cases/stage_digest/run.sh
 	tools/stage_digest.py $(sort $(wildcard $(RESULTS)/*.odb)) $(sort $(wildcard $(ECO_RESULTS)/*.odb)) \
-	  $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds | sed 's| $(WORK_HOME)/| |' | tee build/stage_digests.txt
+	  $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds | sed 's| $(WORK_HOME)/| |' | tee $(WORK_HOME)/stage_digests.txt
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, and the own checks. The block's
@@ -209,11 +209,11 @@ stage-digests:
 # prerequisites run once. Each step writes its own log. A failed ECO or view stops the target at
 # once, since every later step needs them and would build them again side by side. Every step of the
 # waves runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_LOGS  = build/signoff_logs
+SIGNOFF_LOGS  = build/signoff_logs/$(DESIGN)
 SIGNOFF_WAVES = "signoff-block,final-checks,own-checks check-views pair-final" \
 	"signoff-pair,pair-timing+pair-views,pair-grid-ir"
 
-signoff:
+signoff-grade:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; failed=""; \
 	$(MAKE) --no-print-directory eco || { echo "signoff: failed: eco"; exit 1; }; \
 	$(MAKE) --no-print-directory -j4 views || { echo "signoff: failed: views"; exit 1; }; \
@@ -235,6 +235,23 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# BOTH GRADES
+# Each grade runs its sign-off in a make of its own, side by side with the other. The route lock
+# lets one detailed routing run at a time, since each peaks near 25 GB of the machine's 47.
+GRADES = tower_rwc tower_rwc_l64
+
+signoff:
+	@mkdir -p build/signoff_logs; pids=""; \
+	for grade in $(GRADES); do \
+	  echo "signoff: $$grade into build/signoff_logs/$$grade.log"; \
+	  $(MAKE) --no-print-directory DESIGN=$$grade signoff-grade > build/signoff_logs/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(GRADES); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for grade in $(GRADES); do echo "== $$grade"; tail -5 build/signoff_logs/$$grade.log; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both grades passed every step"
+
 # SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
@@ -242,7 +259,7 @@ signoff-block: $(STAMPS)/eco.done
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-pair: pair-final
-	signoff run signoff/tower_rwc_pair.toml --out build/signoff/tower_rwc_pair -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	signoff run signoff/$(PAIR_DESIGN).toml --out build/signoff/$(PAIR_DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 include mk/views.mk
 include mk/handoff.mk
@@ -251,5 +268,5 @@ include mk/pair.mk
 # FEED POINTS
 # signoff/tower_rwc_feed.toml is generated from the floorplan's M7 straps and committed.
 feed-points: $(STAMPS)/floorplan.done
-	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/tower_rwc_feed.toml \
+	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/$(DESIGN)_feed.toml \
 	  openroad -no_init -no_splash -exit tools/feed_points.tcl

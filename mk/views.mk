@@ -17,9 +17,9 @@ VIEW_MODES   = func shift
 VIEW_FILES   = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _pins.csv) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_early.lib)
-VIEW_SDC     = constraints/func.sdc constraints/$(DESIGN).sdc constraints/views.sdc
+VIEW_SDC     = constraints/func.sdc constraints/tower_rwc.sdc constraints/views.sdc
 view_session = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit tools/write_views.tcl
-view_command = VIEW=$(1) ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(view_libs_$(2))" $(view_session)
+view_command = DESIGN=$(DESIGN) VIEW=$(1) ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(view_libs_$(2))" $(view_session)
 view_layout  = PARASITICS=$(VIEW_PARASITICS) RCX_RULES=$(call flow_value,RCX_RULES) $(call view_command,layout,ss)
 
 .PHONY: views check-views pair-timing pair-timing-SS pair-timing-FF pair-views pair-views-SS pair-views-FF
@@ -32,7 +32,7 @@ $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _pins.csv) &: $(VIEW_ODB) tools/wri
 	@$(view_layout) > $(VIEW_LOGS)/layout.log 2>&1 || { tail -20 $(VIEW_LOGS)/layout.log; exit 1; }
 
 # Each mode's constraints are written in a session of their own, after the SPEF.
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(VIEW_ODB) tools/write_views.tcl constraints/%.sdc constraints/$(DESIGN).sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(VIEW_ODB) tools/write_views.tcl constraints/%.sdc constraints/tower_rwc.sdc
 	@mkdir -p $(VIEW_LOGS)
 	@echo "views: $* constraints of $(VIEW_ODB)"
 	@$(call view_command,$*,ss) > $(VIEW_LOGS)/$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/$*.log; exit 1; }
@@ -55,16 +55,16 @@ check-views: views
 	@mkdir -p $(VIEWS)/check
 	@echo "check-views: the models in $(VIEWS) against the routed netlist and SPEF"
 	@SS_LIB_FILES="$(view_libs_ss)" TT_LIB_FILES="$(view_libs_tt)" FF_LIB_FILES="$(view_libs_ff)" \
-	  tools/check_views.py --views $(VIEWS) --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
+	  tools/check_views.py --design $(DESIGN) --views $(VIEWS) --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
 	  --work $(VIEWS)/check --threads $(VIEW_THREADS) 2>&1 | tee $(VIEWS)/check/check_views.log
 	@echo "check-views: damaged SS models"
-	@SS_LIB_FILES="$(view_libs_ss)" VIEWS=$(VIEWS) WORK=$(VIEWS)/check_case tests/cases/views/run.sh
+	@SS_LIB_FILES="$(view_libs_ss)" DESIGN=$(DESIGN) VIEWS=$(VIEWS) WORK=$(VIEWS)/check_case tests/cases/views/run.sh
 
 # PAIR TIMING
 # The flat pair reads the sign-off run folders of both levels, with each corner's SPEF unless
 # PAIR_TIMING_BLOCK_SPEF names one for both. The pair's own SPEF is read where it exists.
 PAIR_TIMING_BLOCK         ?= build/signoff/$(DESIGN)
-PAIR_TIMING_TOP           ?= build/signoff/tower_rwc_pair
+PAIR_TIMING_TOP           ?= build/signoff/$(PAIR_DESIGN)
 PAIR_TIMING_BLOCK_NETLIST ?= $(PAIR_TIMING_BLOCK)/layout/final.v
 PAIR_TIMING_BLOCK_SPEF    ?=
 PAIR_TIMING_NETLIST       ?= $(PAIR_TIMING_TOP)/layout/final.v
@@ -79,7 +79,7 @@ pair_timing_inputs = CORNER=$(1) LIB_FILES="$(pair_timing_libs_$(1))" \
 	BLOCK_SPEF=$(or $(PAIR_TIMING_BLOCK_SPEF),$(PAIR_TIMING_BLOCK)/parasitics/$(1).spef) \
 	PAIR_NETLIST=$(PAIR_TIMING_NETLIST) \
 	PAIR_SPEF=$(or $(PAIR_TIMING_SPEF),$(wildcard $(PAIR_TIMING_TOP)/parasitics/$(1).spef)) \
-	PAIR_SDC="$(PAIR_TIMING_SDC)"
+	PAIR_SDC="$(PAIR_TIMING_SDC)" PAIR_DESIGN=$(PAIR_DESIGN)
 
 pair-timing: pair-timing-SS pair-timing-FF
 	$(call pair_timing_inputs,SS) WORK=$(PAIR_TIMING_OUT)/case tests/cases/pair_timing/run.sh

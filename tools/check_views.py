@@ -13,6 +13,7 @@ KINDS = (("setup", "setup"), ("hold", "hold"), ("late", "late clock-to-output"),
 
 # The SRAM macros have a typical view only, so a path through one is an estimate at SS and FF.
 SRAM_CELLS = "fakeram_*"
+DESIGN = "tower_rwc"
 TYPICAL_CORNERS = ("tt",)
 
 # The output load at which each clock-to-output table is read is its first index at or above
@@ -25,7 +26,7 @@ foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
 read_verilog $::env(NETLIST)
-link_design tower_rwc
+link_design $::env(DESIGN)
 
 # CONSTANT OUTPUTS
 # They are read ahead of the constraints, whose case analysis holds more pins in one mode only.
@@ -257,7 +258,7 @@ def flow_libraries(corner):
         fail("FLOW_HOME is not set, and no libraries were given")
     names = (FLOW_LISTS[corner], "ADDITIONAL_LIBS")
     run = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-                          "DESIGN_CONFIG=flow/tower_rwc/config.mk", "WORK_HOME=build/tower_rwc"] + [f"print-{name}" for name in names],
+                          f"DESIGN_CONFIG=flow/{DESIGN}/config.mk", f"WORK_HOME=build/{DESIGN}"] + [f"print-{name}" for name in names],
                          capture_output=True, text=True)
     files = []
     for name in names:
@@ -277,7 +278,7 @@ def measure(corner, arcs, arguments, work):
     with open(script, "w") as handle:
         handle.write(ROUTED_TCL)
     libs = os.environ.get(f"{corner.upper()}_LIB_FILES", "").split() or flow_libraries(corner)
-    environment = dict(os.environ, LIB_FILES=" ".join(libs), NETLIST=arguments.netlist,
+    environment = dict(os.environ, DESIGN=DESIGN, LIB_FILES=" ".join(libs), NETLIST=arguments.netlist,
                        SPEF=arguments.spef, ARCS=arcs_file, SRAM_CELLS=SRAM_CELLS)
     log = os.path.join(work, f"routed_{corner}.log")
     with open(log, "w") as handle:
@@ -306,7 +307,8 @@ def measure(corner, arcs, arguments, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Liberty views against the routed block's timing")
-    parser.add_argument("--views", required=True, help="folder with tower_rwc_CORNER.lib and tower_rwc_CORNER_early.lib")
+    parser.add_argument("--views", required=True, help="folder with DESIGN_CORNER.lib and DESIGN_CORNER_early.lib")
+    parser.add_argument("--design", default="tower_rwc", help="block, tower_rwc or tower_rwc_l64")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--corners", default=",".join(CORNERS))
@@ -316,6 +318,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
+    global DESIGN
+    DESIGN = arguments.design
 
     for path in (arguments.netlist, arguments.spef):
         if not os.path.isfile(path):
@@ -336,15 +340,15 @@ def main():
         # so both carry setup and hold.
         views = {}
         for side, name in (("late", corner), ("early", f"{corner}_early")):
-            view = replaced.get(name, os.path.join(arguments.views, f"tower_rwc_{name}.lib"))
+            view = replaced.get(name, os.path.join(arguments.views, f"{DESIGN}_{name}.lib"))
             if not os.path.isfile(view):
                 fail(f"no view {view}")
             try:
                 cell, arcs, constants = read_view(view)
             except (LibertyError, ValueError) as error:
                 fail(f"{view}: {error}")
-            if cell != "tower_rwc":
-                fail(f"{view}: the cell is {cell}, not tower_rwc")
+            if cell != DESIGN:
+                fail(f"{view}: the cell is {cell}, not {DESIGN}")
             views[side] = (view, arcs, constants)
 
         wanted = {(port, kind, clock, edge, load) for view in views.values() for port, kind, clock, edge, load, _ in view[1]}

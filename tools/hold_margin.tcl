@@ -24,7 +24,7 @@ foreach file [require LIB_FILES] {
   read_liberty $file
 }
 read_verilog $netlist
-link_design tower_rwc
+link_design [optional DESIGN tower_rwc]
 read_spef $spef
 set ::clock_tree_built 1
 foreach file $constraints {

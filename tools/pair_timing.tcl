@@ -36,7 +36,7 @@ if {$block_view eq ""} {
   read_liberty -min $block_view_early
 }
 read_verilog $pair_netlist
-link_design tower_rwc_pair
+link_design [optional PAIR_DESIGN tower_rwc_pair]
 foreach instance {u_rwc0 u_rwc1} {
   if {[get_cells $instance] eq ""} {
     puts "FAIL the pair has no instance $instance"

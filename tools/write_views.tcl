@@ -107,7 +107,7 @@ proc check_values {} {
 set odb [require ODB]
 set views [require VIEWS]
 set view [require VIEW]
-set design tower_rwc
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tower_rwc"}]
 suppress_message STA 1212
 foreach file [require LIB_FILES] {
   read_liberty $file

@@ -39,19 +39,20 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ABC_AREA        = 0
 
 # FLOORPLAN
-# Core 2:1 tall, sized so that the cells (scan flops included) and macros fill 56% of it. The die
-# is 73 x 1.728 um wide and 29 x 8.64 um tall. 1.728 um is the least common multiple of the site
-# and of the M1 to M7 vertical pitches, so every instance of an abutted row sees the same tracks.
-export CORE_AREA       = 1.08 1.08 125.064 249.48
-export DIE_AREA        = 0 0 126.144 250.56
+# Core 2:1 tall, sized so that the cells (scan flops included) and macros fill 56% of it. The first
+# floorplan measured 11,591 um2 of cells and 7,022 um2 of macros. The die is 76 x 1.728 um wide and
+# 30 x 8.64 um tall, so that abutted instances see the same tracks.
+export CORE_AREA       = 1.08 1.08 130.248 258.12
+export DIE_AREA        = 0 0 131.328 259.2
 
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/floorplan.tcl
 export IO_CONSTRAINTS  = $(FLOW_LIB)/pins.tcl
 export PDN_TCL         = $(FLOW_LIB)/pdn.tcl
 
-# The south band (lag array, code line and dump) takes 56% of the core height outside the bank
-# band, which leaves the two bands and the channels at about the same density.
-export SOUTH_BAND_SHARE = 0.56
+# The lag array, code line and dump take 7,655 um2 and the north band's units 3,374 um2 with scan
+# (tools/band_area.py). At 65% of the height outside the bank band, the south and north bands are
+# at the same density, with the queues in the north band.
+export SOUTH_BAND_SHARE = 0.65
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -2,7 +2,9 @@ export DESIGN_NAME     = tower_rwc_pair
 export DESIGN_NICKNAME = tower_rwc_pair
 export PLATFORM        = asap7
 
-PAIR_DIR = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+# Both grades' pairs run the scripts of the pair flow library.
+PAIR_LIB = flow/pair
+export BLOCK_DESIGN = tower_rwc
 
 # SOURCES AND CONSTRAINTS
 export VERILOG_FILES  ?= rtl/pair/tower_rwc_pair.sv
@@ -48,10 +50,10 @@ export DIE_AREA        = 0 0 $(PAIR_WIDTH) $(PAIR_HEIGHT)
 CORE_TOP              := $(shell echo $(PAIR_HEIGHT) | awk '{ printf "%.3f", $$1 - 0.54 }')
 export CORE_AREA       = 0 0.54 $(PAIR_WIDTH) $(CORE_TOP)
 
-export POST_FLOORPLAN_TCL = $(PAIR_DIR)/floorplan.tcl
-export IO_CONSTRAINTS  = $(PAIR_DIR)/pins.tcl
-export PDN_TCL         = $(PAIR_DIR)/pdn.tcl
-export POST_PDN_TCL    = $(PAIR_DIR)/pdn_unblock.tcl
+export POST_FLOORPLAN_TCL = $(PAIR_LIB)/floorplan.tcl
+export IO_CONSTRAINTS  = $(PAIR_LIB)/pins.tcl
+export PDN_TCL         = $(PAIR_LIB)/pdn.tcl
+export POST_PDN_TCL    = $(PAIR_LIB)/pdn_unblock.tcl
 
 # Rows and band straps end two rows short of the instances, clear of their M5 pins. Strip rows
 # run up to the instances' west and east edges.
@@ -65,7 +67,7 @@ export PLACE_DENSITY   = 0.30
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PAIR_DIR)/port_buffers.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PAIR_LIB)/port_buffers.tcl
 
 # CLOCK TREE
 # The pair has no register that at_mean_arrival could measure, so its port budgets count from the
@@ -73,14 +75,14 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PAIR_DIR)/port_buffers.tcl
 # Input hold and output setup therefore read that much worse than in flat timing. Repair would add
 # hold buffers and upsize output paths for misses that the flat pair does not have, so timing
 # repair is left out.
-export PRE_CTS_TCL     = $(PAIR_DIR)/clock.tcl
+export PRE_CTS_TCL     = $(PAIR_LIB)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_DETAIL_ROUTE_TCL = $(PAIR_DIR)/seam_wires.tcl
+export POST_DETAIL_ROUTE_TCL = $(PAIR_LIB)/seam_wires.tcl
 
 # FINISHING
-export PRE_FINAL_REPORT_TCL = $(PAIR_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PAIR_LIB)/layer_rc.tcl

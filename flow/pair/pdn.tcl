@@ -76,5 +76,5 @@ add_pdn_connect -grid pair -layers {M8 M9} -cut_pitch 0.114
 
 # BLOCK INSTANCES
 # The M7 straps of each instance are its supply pins, and the M8 straps land on them.
-define_pdn_grid -name blocks -voltage_domains CORE -macro -cells tower_rwc
+define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $::env(BLOCK_DESIGN)
 add_pdn_connect -grid blocks -layers {M7 M8}
