@@ -125,12 +125,12 @@ check-floorplan: $(STAMPS)/gplace.done
 
 # Own checks of the targets that sign-off does not measure, each followed by its bad input.
 own-checks: $(STAMPS)/synth.done
-	tools/reset_xcheck.sh
-	tests/cases/reset_xcheck/run.sh
+	DESIGN=$(DESIGN) WORK=$(WORK_HOME)/reset_xcheck tools/reset_xcheck.sh
+	DESIGN=$(DESIGN) WORK=$(WORK_HOME)/reset_xcheck_case tests/cases/reset_xcheck/run.sh
 	tools/slvt_share.py $(RESULTS)/1_2_yosys.v
-	tests/cases/slvt_share/run.sh
+	WORK=$(WORK_HOME)/slvt_share_case tests/cases/slvt_share/run.sh
 	tools/pass_through.py $(RESULTS)/1_2_yosys.v
-	tests/cases/pass_through/run.sh
+	WORK=$(WORK_HOME)/pass_through_case tests/cases/pass_through/run.sh
 
 # CLOSURE ECO
 # The routed block is mended in a flow variant of its own, on the parasitics that the final report
@@ -192,7 +192,7 @@ hold-margin:
 # builds of one commit can be compared stage by stage (tools/stage_digest.py leaves the GDS dates out).
 .PHONY: stage-digests
 stage-digests:
-	tests/cases/stage_digest/run.sh
+	WORK=$(WORK_HOME)/stage_digest_case tests/cases/stage_digest/run.sh
 	tools/stage_digest.py $(sort $(wildcard $(RESULTS)/*.odb)) $(sort $(wildcard $(ECO_RESULTS)/*.odb)) \
 	  $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds | sed 's| $(WORK_HOME)/| |' | tee $(WORK_HOME)/stage_digests.txt
 

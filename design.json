@@ -66,7 +66,9 @@
       "+test=axi",
       "+test=reset_clk",
       "+test=reset_aclk",
-      "+test=north_port"
+      "+test=north_port",
+      "+test=north_stall",
+      "+test=offsets"
     ]
   },
   "spec": "doc/specification.rst",

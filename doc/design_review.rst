@@ -25,8 +25,18 @@ leaves its word register. These cases were worked through the change and passed:
 
 F-1 and F-2 are the faults that this review found.
 
+The 48-bin grade, ``tower_rwc_l64`` at 64 lags, was reviewed once, by reading its part of the plan
+against the requirements and the records of release 1.1, for faults where 64 lags break what works at 48. DR-13 to DR-16 are its findings. These figures were recomputed and found correct: 48 bins,
+12 groups, 768 results and 6,144 reads a pass, four dump words a segment and at most 25 dumps in a pass
+(100 stall cycles), the last read of a pass at W0 + 14,448 at the latest against the strobe at
+W0 + 16,384 that needs its half, L0 + 3 at most 62, index 767 within ``north_index``, and the die estimate
+of about 129.6 × 259.2 µm at 56.2%. The same reading corrected two smaller points of the plan: the code
+history is 511 + ``LAGS`` chips (575 at 64), and the deadline of a pass is the strobe of the frame after
+next, not that frame's first write.
+
 The bench runs named below are workload, backpressure, gaps, framing, extremes, saturation, axi, reset_clk,
-reset_aclk and north_port.
+reset_aclk, north_port and north_stall. For ``tower_rwc_l64`` each runs at 64 lags on vectors that the
+model writes at 64.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +175,46 @@ reset_aclk and north_port.
      - low
      - ``north_index`` is reset to 0.
      - four-state reset simulation, north_port and reset_clk (``north_index`` 0 at every edge in reset)
+   * - DR-13
+     - A fault that shows only at 64 lags is mended in the lag array behind a ``LAGS`` > 48 branch. The
+       48-lag netlist stays the same, but the RTL, bench, coverage, mutants and equivalence of ``tower_rwc``
+       no longer read what release 1.1 signed off, and the pair's levels check rests on the block's pass on
+       that same RTL.
+     - high
+     - A change to a shared unit is a change of ``tower_rwc``. The block is signed off again with
+       ``--release``, its stage databases are compared with those of release 1.1, and it is released on
+       its own.
+     - on every change under rtl/, the ``--release`` sign-off of ``tower_rwc``, the pair's sign-off, and
+       ``make stage-digests`` against the 25 lines of release 1.1
+   * - DR-14
+     - The grade's first passing bench starts its mutants, and a survivor or a miss of the early check
+       needs a ``tower_rwc_l64`` row in signoff/pending. With the locked list open to 'tool:' rows only, CI
+       fails and nothing of the grade lands, unless a real miss is listed as a fault of the tool.
+     - high
+     - The locked pending list holds ``tower_rwc_l64:*`` and ``tower_rwc_l64_pair:*`` rows until the grade
+       is released. The rows of the released levels stay locked.
+     - ``signoff lock`` in CI, which passes with a ``tower_rwc_l64`` row and fails with a new ``tower_rwc``
+       row that is not a 'tool:' row
+   * - DR-15
+     - ``north_ready`` is held low for 13,000 cycles from the start of pass N. At 64 lags pass N fills 192
+       queue entries and pass N + 1 stops after 66, ends after the strobe of frame N + 3, and that frame is
+       discarded by overrun. At 48 lags both passes fit and no frame is lost. The queue holds two frames at
+       48 lags but one and a third at 64.
+     - medium
+     - The two grades no longer count as one for the SoC. The integration notes give each grade's result
+       rate and the longest stall that loses no frame, as derived in the specification, section North
+       stall.
+     - north_stall at both grades (``north_ready`` low for 13,000 cycles from the start of a pass), which
+       expects no drop at 48 and exactly one overrun at 64, with every result of the stored frames exact
+       and in index order
+   * - DR-16
+     - CI took 17 to 21 minutes for one grade and ``make signoff`` about five hours. The grade's synthesis,
+       early check, bench and mutants double CI, and detailed routing peaks near 25 GB of the machine's
+       47 GB, so the two grades routed one after the other take nine to ten hours, longer than the machine
+       runs between stops.
+     - medium
+     - CI checks the two grades side by side. ``make signoff`` runs one detailed routing at a time, with the
+       other steps alongside, and either grade can be rebuilt and signed off on its own within about six
+       hours.
+     - the wall time of CI on a clean clone, and that of each ``make signoff`` invocation that a release
+       rests on, in the run records

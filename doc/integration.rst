@@ -6,6 +6,13 @@ TOWER-RWC is hardened as one macro, ``tower_rwc``, and the SoC abuts 32 copies i
 no channel between them. These notes give what the SoC needs to place, clock, feed and time the copies.
 ``tower_rwc_pair`` is the two-instance level on which we check the abutment.
 
+``tower_rwc`` has 32 range bins (``LAGS`` = 48). A second grade, ``tower_rwc_l64``, is the same design at
+``LAGS`` = 64, with 48 bins, and its abutment level is ``tower_rwc_l64_pair``. It has the same clocks,
+resets, modes, ports, pin edges and layers, so the SoC wires and clocks either grade the same way, but it
+has an outline of its own, sends more results and tolerates a shorter stall on ``north_ready`` (section
+Result stream). The grade is still being laid out, so every other figure in these notes is that of
+``tower_rwc``.
+
 
 Outline and abutment
 ====================
@@ -177,6 +184,53 @@ A sample entering ``west_*`` at clk edge W leaves ``east_*`` at edge W + 2 in ev
 eight adds 16 cycles from its first copy's west pins to its last copy's east pins. The two registers lie
 on the stream path itself with no configuration or enable term in between, and only ``west_valid``
 passes a reset gate. ``tools/pass_through.py`` counts them on the routed netlist for all 25 signals. The latency therefore does not depend on the copy's position, its registers or its traffic.
+
+
+Result stream
+=============
+
+Every copy sends the results of each stored frame north, one frame of results for every 8,192-cycle frame
+of samples, and at most one result per cycle. While a pass runs, a group of four results is ready every
+32 cycles, so the results of a frame leave in bursts of four during the pass, which takes about half of the
+next frame in ``tower_rwc`` and three quarters of it in ``tower_rwc_l64``. The copy holds up to 1,024
+results in its queue, so ``north_ready`` may stay low for a while, and the pass stops once the queue is
+full. A frame whose half is still being read when it starts is discarded by overrun (OVERRUN in STATUS and
+the overrun count in DROPS). Results of stored frames are never lost, reordered or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tower_rwc``
+     - ``tower_rwc_l64``
+   * - bins, ``LAGS``
+     - 32, 48
+     - 48, 64
+   * - results a frame
+     - 512
+     - 768
+   * - mean result rate
+     - one in 16 cycles (62.5 million a second at 1.0 GHz)
+     - three in 32 cycles (93.75 million a second)
+   * - results a frame for a row of eight
+     - 4,096
+     - 6,144
+   * - pass length, about
+     - 4,150 of the 8,192 cycles
+     - 6,250 of the 8,192 cycles
+   * - queue
+     - 1,024 results, two frames
+     - 1,024 results, one and a third frames
+   * - longest ``north_ready`` stall that loses no frame
+     - 20,400 cycles
+     - 12,200 cycles
+
+The stall limits hold wherever the stall starts, with frames back to back and the queue drained before
+the stall. From the start of a pass the limits are 20,482 and 12,270 cycles, and a stall that starts
+later can tolerate up to about 50 cycles less. The derivation is in the TOWER-RWC specification, section
+North stall. A longer stall discards at least one frame by overrun, and the SoC must then allow for the
+missing results. The 48-bin grade tolerates about 40% less than ``tower_rwc``, so a row collector
+that was sized for the stalls of ``tower_rwc`` must be checked again before it serves the grade.
 
 
 Power
@@ -398,6 +452,8 @@ Open items
   pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` stand in and pass.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates; hold
   into the SRAM inputs carries the 20 ps guard band above for it.
+- ``tower_rwc_l64`` and ``tower_rwc_l64_pair`` are still being laid out and are not signed off. Their open
+  items stand in ``signoff/pending`` until the grade is released.
 - Release 1.1 (commit 16dcf6f, run ``rc-16dcf6f-3``) replaces release 1.0 (commit 45ad23c, run
   ``release-1.0``), whose block had +7.1 ps of hold at FF into an SRAM data pin, under the guard band,
   and a clock pin slew of 57.6 ps at TT; release 1.1 has +22.0 ps and 39.1 ps. The outline, pins,

@@ -7,8 +7,8 @@ sample stream enters at the west edge and leaves unchanged at the east edge two 
 through, each 256-sample segment is correlated against the transmit code at ``LAGS`` lags. The partial sums
 of two frames are kept in four SRAM banks, and each stored frame is then read again for 16 velocity
 hypotheses, with a range shift and a phase rotation per segment. The results leave north on a valid/ready
-stream. The block is hardened on ASAP7 as one macro at 1.0 GHz (SS, 0.63 V, 100 °C), and the SoC abuts
-32 copies in four rows of eight.
+stream. The block is hardened on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 °C) as a macro in two grades, one
+with 32 range bins and one with 48, and the SoC abuts 32 copies in four rows of eight.
 
 The ports, the register map and the exact cycle rules at the boundary are given in the TOWER-RWC interface
 document.
@@ -97,7 +97,47 @@ The rule was to set ``LAGS`` at the first synthesis to the value in this range w
 
 ``LAGS`` = 48 comes nearest, so it is the default of the top module. The count is still well above the plan's
 estimate of 50,000, and we take about 74,000 cells as the planned size, within the specification's limit of
-100,000 cells. Figures in this document are for ``LAGS`` = 48 unless a formula is given.
+100,000 cells. Figures in this document are for ``LAGS`` = 48 unless a formula is given or the figure at 64
+is given beside it.
+
+Grades
+------
+
+Two macros are built from the same units. ``tower_rwc`` is the top module at its default of 48 lags, and it
+is the macro of release 1.1. ``tower_rwc_l64``, the 48-bin grade, is ``tower_rwc`` at ``LAGS`` = 64, the
+plan's original size. Its top module (rtl/l64/tower_rwc_l64.sv) sets ``LAGS`` on the shared units and adds
+no logic. Each grade has its own abutment level with two instances, ``u_rwc0`` in the west and ``u_rwc1``
+in the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block level
+     - ``LAGS``
+     - Bins
+     - Results a frame
+     - Bins in a row of eight
+     - Abutment level
+   * - ``tower_rwc``
+     - 48
+     - 32
+     - 512
+     - 256
+     - ``tower_rwc_pair``
+   * - ``tower_rwc_l64``
+     - 64
+     - 48
+     - 768
+     - 384
+     - ``tower_rwc_l64_pair``
+
+Both grades have the same clocks, resets, modes, ports, pin edges and layers, so the SoC wires and clocks
+either grade the same way. They differ in the figures that follow from ``LAGS``, in the ``north_ready``
+stall that loses no frame (section North stall) and in the outline (section Outline of the 48-bin grade).
+
+The units are shared, so a change to any of them is a change of ``tower_rwc`` as well, even when it only
+matters at 64 lags. ``tower_rwc`` is then signed off again with the release bars, its stage databases are
+compared with those of release 1.1, and it is released on its own.
 
 
 Function
@@ -146,9 +186,9 @@ For segment s and lag l (0 to ``LAGS - 1``) the partial sums are
 
 over the 256 valid samples of the segment. The offset (0 to 511) comes from the frame's snapshot and
 applies from the frame's first sample. The code history holds chip n and the chips before it, ``511 + LAGS``
-in all (559), because the farthest chip that a lag reads is c[n - 511 - (``LAGS`` - 1)]. It shifts on every
-valid sample, including samples outside a frame and in discarded frames, so a new offset is exact from the
-first sample of its frame.
+in all (559 at 48 and 575 at 64), because the farthest chip that a lag reads is
+c[n - 511 - (``LAGS`` - 1)]. It shifts on every valid sample, including samples outside a frame and in
+discarded frames, so a new offset is exact from the first sample of its frame.
 
 The lag array counts the valid samples of a segment itself. A segment closes on its 256th valid sample, and
 its sums are then rounded to 16 bits and written into the banks (the dump). A frame is therefore complete a
@@ -300,8 +340,8 @@ Results. The four lanes finish a group together and write one queue entry in one
      - result of bin 4g + 2
 
 Each result is {I[15:0], Q[15:0]} with I in the upper half. Results leave north in index order,
-``h * BINS + bin`` from 0 to ``RESULTS - 1``, for every frame, and frames leave in the order in which they
-completed.
+``h * BINS + bin`` from 0 to ``RESULTS - 1`` (511 at 48 and 767 at 64, both within the 10 bits of
+``north_index``), for every frame, and frames leave in the order in which they completed.
 
 
 Number formats
@@ -418,15 +458,16 @@ floor((8,359,680 + 128) / 256) = 32,655.
 Schedule
 ========
 
-A pass issues one bank read per cycle, 16 × GROUPS × 32 = 4,096 reads. It issues nothing in a cycle in
-which a dump writes, because the banks are single-port and the dump has priority. Every segment of the
-frame being stored therefore holds the pass for one cycle per dump word, three cycles at ``LAGS`` = 48.
-Once a group has started, only dumps stall it.
+A pass issues one bank read per cycle, 16 × GROUPS × 32 reads, which is 4,096 at ``LAGS`` = 48 and 6,144 at
+64. It issues nothing in a cycle in which a dump writes, because the banks are single-port and the dump has
+priority. Every segment of the frame being stored therefore holds the pass for one cycle per dump word,
+three cycles at 48 and four at 64. Once a group has started, only dumps stall it.
 
 Queue credit
 ------------
 
-The queue holds 256 entries of one group (four results) each, 1,024 results or two frames. The pass counts
+The queue holds 256 entries of one group (four results) each, 1,024 results. That is two frames at 48 and
+one and a third frames at 64, where a frame has 768 results. The pass counts
 the free entries. An entry is reserved when the first read (s = 0) of its group issues, and that read waits
 until an entry is free. The entry is released when the drain reads it out of the macros.
 
@@ -453,29 +494,119 @@ Pass length
 
 Take back-to-back frames with ``north_ready`` high. Frame N is stored in half h and its strobe has edge
 W0, so its last sample has edge W0 + 8,191. The segment closes through the lag array and the dump
-register, and ``frame_done`` is raised with the last of the three dump writes, 10 cycles after the last
-sample. The pass starts two cycles later, at W0 + 8,203, without waiting, because the pass of frame N - 1
-ended long before.
+register, and ``frame_done`` is raised with the last dump write of the segment. The pass starts two cycles
+later without waiting, because the pass of frame N - 1 ended long before. While it runs, frame N + 1 dumps
+once every 256 cycles, and the queue does not stall it.
 
-- The reads take 4,096 cycles.
-- Frame N + 1 dumps once every 256 cycles, so a pass of about 4,150 cycles meets at most 17 dumps, which
-  cost at most 51 cycles. With strobes exactly 8,192 cycles apart it meets the dumps of segments 0 to 15,
-  48 cycles.
-- The queue does not stall the pass.
+The pass must end before the strobe of the frame after next. The next frame that can be stored in half h
+is frame N + 2, and its strobe comes at W0 + 16,384 at the earliest. ``half_busy[h]`` and PASS_BUSY fall
+when the last read reaches the bank port, three cycles after it issues, and the overrun check at that
+strobe must find ``half_busy[h]`` clear.
 
-The pass issues its last read at most 4,147 cycles after it starts, at W0 + 12,350. ``half_busy[h]`` and
-PASS_BUSY fall when that read reaches the bank port, three cycles later. The next frame that can be stored
-in half h is frame N + 2, and its strobe comes at W0 + 16,384 at the earliest. The overrun check at that
-strobe finds ``half_busy[h]`` already clear, with a margin of 16,384 - 12,353 = 4,031 cycles. Frame N + 2
-does not write half h until its first dump, another 256 cycles later.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``LAGS`` = 48
+     - ``LAGS`` = 64
+   * - ``frame_done`` after the last sample
+     - 10 cycles (third dump write)
+     - 11 cycles (fourth dump write)
+   * - pass start
+     - W0 + 8,203
+     - W0 + 8,204
+   * - reads
+     - 4,096
+     - 6,144
+   * - dumps met, at most
+     - 17 in a pass of about 4,150 cycles
+     - 25 in a pass of about 6,250 cycles
+   * - dump stall, at most
+     - 51 cycles
+     - 100 cycles
+   * - dump stall with strobes exactly 8,192 cycles apart
+     - 48 cycles (segments 0 to 15)
+     - 96 cycles (segments 0 to 23)
+   * - last read, at the latest
+     - W0 + 12,350
+     - W0 + 14,448
+   * - ``half_busy[h]`` falls
+     - W0 + 12,353
+     - W0 + 14,451
+   * - margin to the strobe of frame N + 2
+     - 4,031 cycles
+     - 1,933 cycles
+
+At both grades the pass ends well inside the frame, and frame N + 2 does not write half h until its first
+dump, another 256 cycles after its strobe. A pass of the 48-bin grade takes about 6,250 of the 8,192
+cycles of a frame, against about 4,150 at 48 lags.
 
 The last group of frame N is written into the queue 14 cycles after its last read, and its four results
 leave north about 19 cycles after that read. The sustained rate is therefore one frame of results per
-8,192 cycles. The workload run measures this as ``frame_cycles``, the mean number of cycles per frame of
-delivered results, which must not exceed 8,192.
+8,192 cycles at both grades, 512 results at 48 and 768 at 64. The workload run measures this as
+``frame_cycles``, the mean number of cycles per frame of delivered results, which must not exceed 8,192.
 
 With ``north_ready`` held low the queue fills, the pass stops on queue credit, and the next frame whose half
 is still busy is discarded by overrun. Results of stored frames are never lost, reordered or repeated.
+
+North stall
+-----------
+
+The queue lets ``north_ready`` stay low for a while without losing a frame. We take back-to-back frames,
+with ``north_ready`` high long enough before the stall for the queue to have drained, and hold it low from
+the edge at which the pass of frame N starts. No result leaves, and the passes go on issuing groups while
+they have credit. The credit is 258 groups, the 256 entries of the macros and the two entries that the
+drain has already read into its word registers. A pass has 16 × GROUPS groups, 128 at 48 and 192 at 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``LAGS`` = 48
+     - ``LAGS`` = 64
+   * - queue, in frames
+     - two
+     - one and a third
+   * - groups issued before the stop
+     - passes N and N + 1 (256), then 2 of pass N + 2
+     - pass N (192), then 66 of pass N + 1
+   * - groups left in the stopped pass
+     - 126 (4,032 reads)
+     - 126 (4,032 reads)
+   * - frame that needs the stopped pass's half
+     - N + 4, strobe at W0 + 32,768
+     - N + 3, strobe at W0 + 24,576
+   * - cycles from the pass start to that strobe
+     - 24,565
+     - 16,372
+   * - dumps after the restart
+     - 15, 45 cycles
+     - 16, 64 cycles
+   * - longest stall that loses no frame
+     - 20,482 cycles
+     - 12,270 cycles
+
+When ``north_ready`` rises, the drain frees an entry and the stopped pass issues its next read three cycles
+later. Its 4,032 remaining reads then take their own cycles plus the dump stalls of the frame being stored,
+and ``half_busy`` falls three cycles after the last read, which must be no later than the strobe:
+
+- at 48, 24,565 - 3 - 4,032 - 45 - 3 = 20,482 cycles
+- at 64, 16,372 - 3 - 4,032 - 64 - 3 = 12,270 cycles
+
+A stall one cycle longer discards that frame by overrun. The 48-bin grade tolerates about 40% less than
+``tower_rwc`` because its queue holds one and a third frames instead of two. The pass that runs out of
+credit is then pass N + 1 rather than N + 2, and the strobe that needs its half comes a frame earlier.
+
+A stall that starts later in a pass can tolerate up to about 50 cycles less, because the dump stalls that
+the pass met before the stall delay its groups without freeing credit. The integration notes therefore
+give 20,400 cycles for ``tower_rwc`` and 12,200 cycles for ``tower_rwc_l64`` as the longest stall.
+
+The model estimates the schedule rather than simulating it, and gives 20,486 and 12,275 cycles for the
+stall from the pass start. It counts a pass as ended at its last read, three cycles before ``half_busy``
+falls, and lets the stopped pass issue again one cycle sooner after ``north_ready`` rises. At 64 it also
+starts the pass one cycle early, because it starts every pass 12 cycles after the last sample of its
+frame. Its vectors keep every decision of this kind at least 300 cycles from the estimate, so the
+difference never decides a test.
 
 
 Configuration
@@ -687,6 +818,13 @@ out), with 10,230 µm² of standard cells. We size the committed core from that 
 flow/tower_rwc/config.mk). The starting utilization is then 56.0% with the measured cell area and 55.5%
 with ``cell_area_um2``.
 
+The 48-bin grade is sized by the same rule from its own synthesis. The plan's estimate for it takes the
+10,401 µm² of standard cells of run ``synth-lags64``, adds 864 µm² for its 11,846 flops as scan flops and
+the 1.4% by which the cell area grew at the floorplan at 48, and comes to about 11,400 µm². With the
+7,022 µm² of macros at 56% that is a core of about 32,900 µm² and a die of about 130 × 259 µm, or
+129.6 × 259.2 µm (75 × 1.728 µm by 30 × 8.64 µm) at 56.2% once rounded. These are estimates. The
+measured outline is given in section Outline of the 48-bin grade.
+
 The strip along each macro's pin edge is kept half empty during global placement because the macro inputs
 need hold buffers after the clock tree, close to their pins. It is released before detailed placement.
 
@@ -809,6 +947,99 @@ The pin pitch is 0.384 µm. The west and east pins mirror each other, so ``east_
 pin leaves on a layer in the direction of its edge. Signals are routed on M2 to M7, because M1 holds the
 cell pins and rails. M8 and M9 belong to the SoC grid.
 
+Outline of the 48-bin grade
+---------------------------
+
+``tower_rwc_l64`` has an outline of its own. It is derived from the grade's own first synthesis and
+floorplan with the flow settings of release 1.1, and then fixed, and its die area then joins the grade's
+limits. The method follows that of ``tower_rwc`` above, and the die is rounded to the track grid from the
+start:
+
+- The core is twice as tall as wide, and the standard cells and the six macros fill 56% of it at the
+  floorplan. The cell area is measured on the grade's first floorplan by tools/check_floorplan.tcl, which
+  counts the scan flops in and the tap cells out.
+- The die adds ``die_margin_um`` (1.08 µm) on every side of the core.
+- The die width is rounded to a whole multiple of 1.728 µm, the least common multiple of the 0.054 µm site
+  and the 0.036, 0.048 and 0.064 µm vertical track pitches of M1 to M7, so that every instance in a row
+  sees the same tracks and sites.
+- The die height is rounded to a whole multiple of 8.64 µm, the least common multiple of the 0.27 µm row
+  and the 0.036, 0.048 and 0.064 µm horizontal track pitches.
+
+The grade's synthesis (run ``synth-l64``, the settings of release 1.1) gave 83,679 standard cells with
+11,915 flops, 10,723 µm² before scan. Its first floorplan measured 11,591 µm² with the scan flops in, and
+the outline follows from that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Derivation
+   * - ``cell_area_um2``
+     - 11,591
+     - measured at the floorplan, 10,723 + 11,911 × (0.3645 − 0.2916)
+   * - ``macro_area_um2``
+     - 7,022
+     - as for ``tower_rwc``
+   * - ``core_area_um2``
+     - 33,239
+     - (11,591 + 7,022) / 0.56
+   * - core, unrounded
+     - 128.92 × 257.83 µm
+     - 2:1
+   * - die
+     - 131.328 × 259.200 µm
+     - 76 × 1.728 µm by 30 × 8.64 µm, the nearest multiples to the core plus 2 × 1.08 µm
+   * - core
+     - 129.168 × 257.040 µm
+     - die less 1.08 µm on every side (``CORE_AREA`` in flow/tower_rwc_l64/config.mk)
+   * - ``die_area_um2``
+     - 34,040
+     - 131.328 × 259.200
+   * - utilization
+     - 56.1%
+     - (11,591 + 7,022) / 33,201
+
+The grade keeps the three bands of ``tower_rwc`` in the same order, with the macros in the same
+arrangement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - south
+     - 0 to 112.59 µm
+     - stream pins halfway up the band on the west and east edges at identical offsets, west and east port
+       registers next to them, lag array in four columns of 16 lags (column b under bank b), dump
+       registers beside their accumulators, code line along the columns, AXI register file and reset
+       synchronisers at the centre of the south edge
+   * - banks
+     - 112.59 to 196.59 µm
+     - ``bank0`` (MY) flush west, channel A, ``bank1`` (R0), ``bank2`` (MY), channel B, ``bank3`` (R0) flush
+       east, the pins of each pair facing their channel
+   * - north
+     - 196.59 to 257.04 µm
+     - crossbar, twiddle table, the four lanes and the pass sequencer in the centre, ``queue0`` (MY) and
+       ``queue1`` (R0) in the north corners with their pins facing the centre, north port registers at the
+       centre of the north edge
+
+Each lag column has a third more lags than at 48, so the south band grows most, while the north band holds
+the same four lanes. The south band's share of the height outside the bank band is set from the cell area
+of each band, so that the two bands are at the same density. tools/band_area.py gives each gate of the
+synthesized netlist to the unit of the first register whose input cone holds it and counts every flop as
+its scan twin: 7,655 µm² for the south band (lag array, code line, dump, port registers, AXI register file,
+configuration and frame control), 3,374 µm² for the north band (lanes, crossbar, twiddle table, pass
+sequencer and result queue logic) and 529 µm² for the bank channels. Equal density in the south band
+(129.168 µm wide) and in the north band beside the two queues gives a share of 0.65 of the 173.04 µm
+outside the bank band, 112.59 µm in whole rows, which leaves 60.45 µm for the north band. Both bands are
+then at 53% cell density, and the channels at 10% keep room for the spill of both bands and for the
+hold buffers of the bank inputs. The same rule gives 0.59 for ``tower_rwc``, whose released floorplan
+keeps 0.56. The pins
+keep the layers, pitch and arrangement of ``tower_rwc``. ``tower_rwc_l64_pair`` is built as
+``tower_rwc_pair`` is, with its stream buffer strips, at a pitch of one die width of the grade.
+
 
 Clocking
 ========
@@ -818,9 +1049,11 @@ rising edges aligned, so every path between the domains is a synchronous single-
 synchroniser on data, and a command from aclk to clk is sent as a toggle.
 
 The clk tree carries 10,205 scan flops (run ``synth-lags48``), more than half of them (5,559) in the lag
-array, code line and dump, and most of the rest in the bank channels and the north band. The SRAM clock
-pins hang on the register tree, with no separate macro tree. The targets at SS, measured as nominal
-arrivals on the routed database, are:
+array, code line and dump, and most of the rest in the bank channels and the north band. At ``LAGS`` = 64
+the synthesis had 11,846 flops in all (run ``synth-lags64``), about 11% more, in a taller die, so the
+grade's trunk and its branch to the north port registers are built for its own die to the same targets.
+The SRAM clock pins hang on the register tree, with no separate macro tree. The targets at SS, measured as
+nominal arrivals on the routed database, are:
 
 .. list-table::
    :header-rows: 1

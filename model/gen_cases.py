@@ -855,6 +855,61 @@ def run_north_port(lags, rng):
     return case
 
 
+def run_north_stall(lags, rng):
+    case = Case("north_stall", lags, 0x6B8B4567, 0x327B23C6)
+    stall = 13000
+    a = power_up(case)
+    a = case.program(a, random_settings(rng))
+    case.idle_until(600)
+    case.outside(200)
+    strobes = []
+    for number in range(6):
+        strobe, last = case.frame()
+        strobes.append(strobe)
+        if number == 1:
+            pass_start = last + rwc.FRAME_DONE_LATENCY
+        if number < 5:
+            case.program(strobe // 2 + 200, random_settings(rng))
+
+    # north_ready is held low from the start of the second frame's pass. At 64 lags the queue takes
+    # that pass and about a third of the next, which then ends after the strobe of the frame that
+    # needs its half, so that frame is discarded by overrun. At 48 lags both passes fit.
+    case.ready_at(pass_start, 0)
+    case.ready_at(pass_start + stall, 1)
+    case.idle(200)
+    case.read(strobes[4] // 2 + 200, STATUS)
+    case.read(strobes[4] // 2 + 204, DROPS)
+    a = case.read(case.now // 2 + pass_cycles(lags) // 2 + 500, STATUS)
+    a = case.read(a, DROPS)
+    a = case.write(a + 10, STATUS, 2)
+    a = case.read(a + 10, DROPS)
+    case.read(a, STATUS)
+    case.notes.append("frames at %s, north_ready low from %d to %d" % (strobes, pass_start, pass_start + stall))
+    return case
+
+
+def run_offsets(lags, rng):
+    case = Case("offsets", lags, 0x2F6B1D35, 0x58E1A7C3)
+    power_up(case)
+    case.ready_at(0, 2)
+    case.idle_until(400)
+    case.outside(200)
+    strobes = [case.frame()[0] for _ in range(16)]
+    case.idle(200)
+
+    # Every coarse select (offset bits 8 to 6) with the fine part at 63 and at 0, so that the
+    # window shifter reads every tap of its first stage that a lag can reach.
+    offsets = [64 * k + 63 for k in range(8)] + [64 * (7 - k) for k in range(8)]
+    a = case.program(18, random_settings(rng, offsets[0]))
+    a = case.read(a, OFFSET)
+    for number, strobe in enumerate(strobes[:-1]):
+        case.program(strobe // 2 + 200, random_settings(rng, offsets[number + 1]))
+        case.read(strobe // 2 + 1000, OFFSET)
+    case.read(case.now // 2 + 100, DROPS)
+    case.notes.append("16 frames from %d, offsets %s" % (strobes[0], offsets))
+    return case
+
+
 # PAIR RUNS
 # The pair's west instance gets the stream at the pair's west pins, and the east instance the
 # same stream two cycles later. Each gets its own settings, AXI traffic and north_ready.
@@ -1081,6 +1136,8 @@ def main():
         ("pair_offsets", lambda rng: run_pair_offsets(args.lags, rng)),
         ("pair_queue", lambda rng: run_pair_queue(args.lags, rng)),
         ("north_port", lambda rng: run_north_port(args.lags, rng)),
+        ("north_stall", lambda rng: run_north_stall(args.lags, rng)),
+        ("offsets", lambda rng: run_offsets(args.lags, rng)),
     ]
     for number, (name, build) in enumerate(builders):
         if args.only and name not in args.only:

@@ -1,3 +1,8 @@
+// The 48-bin grade's design file sets RWC_TOP to tower_rwc_l64_pair.
+`ifndef RWC_TOP
+`define RWC_TOP tower_rwc_pair
+`endif
+
 module tower_rwc_pair_tb;
 
   localparam int UNITS = 2;
@@ -57,7 +62,7 @@ module tower_rwc_pair_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tower_rwc_pair dut (
+  `RWC_TOP dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),

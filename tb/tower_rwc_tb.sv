@@ -1,3 +1,8 @@
+// The 48-bin grade's design file sets RWC_TOP to tower_rwc_l64.
+`ifndef RWC_TOP
+`define RWC_TOP tower_rwc
+`endif
+
 module tower_rwc_tb;
 
   localparam int MAX_RECORDS = 1024;
@@ -55,7 +60,7 @@ module tower_rwc_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  tower_rwc dut (
+  `RWC_TOP dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),

@@ -1,4 +1,5 @@
-# Saves a small picture of a database: ODB, PNG and, optionally, RESOLUTION in um per pixel.
+# Saves a small picture of a database: ODB, PNG and, optionally, RESOLUTION in um per pixel and
+# HEATMAP, the name of a heat map to draw over the cells (Placement Density, Routing Congestion).
 # Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit tools/layout_picture.tcl
 foreach name {ODB PNG} {
   if {![info exists ::env($name)]} {
@@ -11,6 +12,10 @@ if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
 read_db $::env(ODB)
+set heatmap ""
+if {[info exists ::env(HEATMAP)]} {
+  set heatmap "gui::set_display_controls {Heat Maps/$::env(HEATMAP)} visible true"
+}
 
 # The picture is drawn by a hidden window, which runs the commands and closes.
 gui::show "
@@ -18,6 +23,7 @@ gui::show "
   gui::set_display_controls {Misc/Instances/names} visible false
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
+  $heatmap
   save_image -resolution $resolution $::env(PNG)
 " false
 if {![file exists $::env(PNG)]} {

@@ -20,9 +20,16 @@ done
 sources=$(ls $rtl/*.sv 2> /dev/null)
 [ -n "$sources" ] || fail "no RTL in $rtl"
 
+# The 48-bin grade's top module wraps tower_rwc and lies in rtl/l64.
+top=${DESIGN:-tower_rwc}
+if [ "$top" != tower_rwc ]; then
+  [ -f rtl/l64/$top.sv ] || fail "no top module rtl/l64/$top.sv"
+  sources="$sources rtl/l64/$top.sv"
+fi
+
 # BUILD
 rm -f $work/sim.vvp
-iverilog -g2012 -o $work/sim.vvp -s reset_xcheck_tb tests/reset/reset_xcheck_tb.sv $sources \
+iverilog -g2012 -DRWC_TOP=$top -o $work/sim.vvp -s reset_xcheck_tb tests/reset/reset_xcheck_tb.sv $sources \
   sim/fakeram_256x128.sv sim/fakeram_256x64.sv tests/reset/icg_model.sv > $work/build.log 2>&1
 status=$?
 # Icarus makes an always_comb that reads a constant part select sensitive to the whole vector.

@@ -53,8 +53,10 @@ module tower_rwc_l64 (
   output logic [7:0]  scan_out
 );
 
+  localparam int LAGS = 64;
+
   tower_rwc #(
-    .LAGS (64)
+    .LAGS (LAGS)
   ) u_core (
     .clk         (clk),
     .aclk        (aclk),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef RWC_TOP
+`define RWC_TOP tower_rwc
+`endif
+
 module reset_xcheck_tb;
 
   localparam int RESET_CYCLES = 8;
@@ -52,7 +56,7 @@ module reset_xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  tower_rwc dut (
+  `RWC_TOP dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),

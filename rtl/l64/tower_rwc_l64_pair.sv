@@ -1,0 +1,152 @@
+// Two correlator macros of the 48-bin grade abutted west to east, as placed in a row of the SoC.
+module tower_rwc_l64_pair (
+  input  logic        clk,
+  input  logic        aclk,
+  input  logic        rst_n,
+  input  logic        aresetn,
+
+  input  logic        west_valid,
+  input  logic [9:0]  west_i,
+  input  logic [9:0]  west_q,
+  input  logic [1:0]  west_chip,
+  input  logic        west_seg,
+  input  logic        west_frame,
+
+  output logic        east_valid,
+  output logic [9:0]  east_i,
+  output logic [9:0]  east_q,
+  output logic [1:0]  east_chip,
+  output logic        east_seg,
+  output logic        east_frame,
+
+  output logic [1:0]  north_valid,
+  input  logic [1:0]  north_ready,
+  output logic [31:0] north_i,
+  output logic [31:0] north_q,
+  output logic [19:0] north_index,
+
+  input  logic [1:0]  axi_awvalid,
+  output logic [1:0]  axi_awready,
+  input  logic [15:0] axi_awaddr,
+  input  logic [1:0]  axi_wvalid,
+  output logic [1:0]  axi_wready,
+  input  logic [63:0] axi_wdata,
+  input  logic [7:0]  axi_wstrb,
+  output logic [1:0]  axi_bvalid,
+  input  logic [1:0]  axi_bready,
+  output logic [3:0]  axi_bresp,
+  input  logic [1:0]  axi_arvalid,
+  output logic [1:0]  axi_arready,
+  input  logic [15:0] axi_araddr,
+  output logic [1:0]  axi_rvalid,
+  input  logic [1:0]  axi_rready,
+  output logic [63:0] axi_rdata,
+  output logic [3:0]  axi_rresp,
+
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // ABUTTED STREAM
+  logic       mid_valid;
+  logic [9:0] mid_i;
+  logic [9:0] mid_q;
+  logic [1:0] mid_chip;
+  logic       mid_seg;
+  logic       mid_frame;
+
+  // WEST INSTANCE
+  tower_rwc_l64 u_rwc0 (
+    .clk         (clk),
+    .aclk        (aclk),
+    .rst_n       (rst_n),
+    .aresetn     (aresetn),
+    .west_valid  (west_valid),
+    .west_i      (west_i),
+    .west_q      (west_q),
+    .west_chip   (west_chip),
+    .west_seg    (west_seg),
+    .west_frame  (west_frame),
+    .east_valid  (mid_valid),
+    .east_i      (mid_i),
+    .east_q      (mid_q),
+    .east_chip   (mid_chip),
+    .east_seg    (mid_seg),
+    .east_frame  (mid_frame),
+    .north_valid (north_valid[0]),
+    .north_ready (north_ready[0]),
+    .north_i     (north_i[15:0]),
+    .north_q     (north_q[15:0]),
+    .north_index (north_index[9:0]),
+    .axi_awvalid (axi_awvalid[0]),
+    .axi_awready (axi_awready[0]),
+    .axi_awaddr  (axi_awaddr[7:0]),
+    .axi_wvalid  (axi_wvalid[0]),
+    .axi_wready  (axi_wready[0]),
+    .axi_wdata   (axi_wdata[31:0]),
+    .axi_wstrb   (axi_wstrb[3:0]),
+    .axi_bvalid  (axi_bvalid[0]),
+    .axi_bready  (axi_bready[0]),
+    .axi_bresp   (axi_bresp[1:0]),
+    .axi_arvalid (axi_arvalid[0]),
+    .axi_arready (axi_arready[0]),
+    .axi_araddr  (axi_araddr[7:0]),
+    .axi_rvalid  (axi_rvalid[0]),
+    .axi_rready  (axi_rready[0]),
+    .axi_rdata   (axi_rdata[31:0]),
+    .axi_rresp   (axi_rresp[1:0]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[7:0]),
+    .scan_out    (scan_out[7:0])
+  );
+
+  // EAST INSTANCE
+  tower_rwc_l64 u_rwc1 (
+    .clk         (clk),
+    .aclk        (aclk),
+    .rst_n       (rst_n),
+    .aresetn     (aresetn),
+    .west_valid  (mid_valid),
+    .west_i      (mid_i),
+    .west_q      (mid_q),
+    .west_chip   (mid_chip),
+    .west_seg    (mid_seg),
+    .west_frame  (mid_frame),
+    .east_valid  (east_valid),
+    .east_i      (east_i),
+    .east_q      (east_q),
+    .east_chip   (east_chip),
+    .east_seg    (east_seg),
+    .east_frame  (east_frame),
+    .north_valid (north_valid[1]),
+    .north_ready (north_ready[1]),
+    .north_i     (north_i[31:16]),
+    .north_q     (north_q[31:16]),
+    .north_index (north_index[19:10]),
+    .axi_awvalid (axi_awvalid[1]),
+    .axi_awready (axi_awready[1]),
+    .axi_awaddr  (axi_awaddr[15:8]),
+    .axi_wvalid  (axi_wvalid[1]),
+    .axi_wready  (axi_wready[1]),
+    .axi_wdata   (axi_wdata[63:32]),
+    .axi_wstrb   (axi_wstrb[7:4]),
+    .axi_bvalid  (axi_bvalid[1]),
+    .axi_bready  (axi_bready[1]),
+    .axi_bresp   (axi_bresp[3:2]),
+    .axi_arvalid (axi_arvalid[1]),
+    .axi_arready (axi_arready[1]),
+    .axi_araddr  (axi_araddr[15:8]),
+    .axi_rvalid  (axi_rvalid[1]),
+    .axi_rready  (axi_rready[1]),
+    .axi_rdata   (axi_rdata[63:32]),
+    .axi_rresp   (axi_rresp[3:2]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[15:8]),
+    .scan_out    (scan_out[15:8])
+  );
+
+endmodule
