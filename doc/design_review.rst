@@ -35,8 +35,8 @@ history is 511 + ``LAGS`` chips (575 at 64), and the deadline of a pass is the s
 next, not that frame's first write.
 
 The bench runs named below are workload, backpressure, gaps, framing, extremes, saturation, axi, reset_clk,
-reset_aclk, north_port and north_stall. For ``tower_rwc_l64`` each runs at 64 lags on vectors that the
-model writes at 64.
+reset_aclk, north_port, north_stall and offsets. For ``tower_rwc_l64`` each runs at 64 lags on vectors that
+the model writes at 64.
 
 .. list-table::
    :header-rows: 1

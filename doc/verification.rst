@@ -4,8 +4,13 @@ TOWER-RWC verification
 
 The block is verified at its ports by one self-checking testbench, ``tb/tower_rwc_tb.sv``, against vectors
 that a Python reference model writes. The model is written from the TOWER-RWC specification and the
-TOWER-RWC interface document, not from the RTL. Every run drives the real top level (``tower_rwc`` with its
-default ``LAGS``) and checks every north result, every AXI response and the east pass-through in every cycle.
+TOWER-RWC interface document, not from the RTL. Every run drives the real top level and checks every north
+result, every AXI response and the east pass-through in every cycle.
+
+The testbench takes its top module from the define ``RWC_TOP``, which is ``tower_rwc`` with its default
+``LAGS`` unless set. The 48-bin grade's design file sets it to ``tower_rwc_l64``, which is ``tower_rwc`` at
+``LAGS`` = 64 with no logic of its own, so both grades run the same testbench and the same runs, each on
+vectors written for its ``LAGS``.
 
 
 Reference model
@@ -56,9 +61,11 @@ Vectors
 =======
 
 ``model/gen_cases.py`` builds the stimulus of every run, runs the model over it and writes
-``tests/cases/<run>/``. The files are read by ``$readmemh``. Each starts with a comment line that names the
-generator, and each ends with an all-ones word that the testbench checks against the counts in
-``config.hex``. All runs together take about 200 KB.
+``tests/cases/<run>/``. With ``--lags 64 --out tests/cases/l64`` it writes the same runs at 64 lags into
+``tests/cases/l64/<run>/`` and leaves the vectors at 48 as they are. The files are read by ``$readmemh``.
+Each starts with a comment line that names the generator, and each ends with an all-ones word that the
+testbench checks against the counts in ``config.hex``. The block and pair runs take about 750 KB at 48 lags
+and 1 MB at 64.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +110,9 @@ Testbench
 ``clk`` has the period of ``+period_ns`` and ``aclk`` twice that. ``aclk`` toggles at every rising edge of
 ``clk``, so the rising edges are aligned and aclk edge a is clk edge 2a. Outputs are sampled and inputs
 driven at the falling edge of ``clk``. ``scan_en``, ``scan_mode`` and ``scan_in`` stay 0. ``+test=<run>``
-selects the vectors. The testbench does not override ``LAGS`` and prints the value from the vectors.
+selects the vectors in ``tests/cases/<run>/``, and the grade's runs are given as ``+test=l64/<run>``. The
+sign-off command names a run after the part of its name after the last '/', so a run has the same name at
+both grades. The testbench does not override ``LAGS`` and prints the value from the vectors.
 
 .. list-table::
    :header-rows: 1
@@ -147,25 +156,26 @@ the frame period by about 50 cycles.
 Runs
 ====
 
-Cycle counts are clk cycles of the run, and times are the Verilator CPU time of each run in the sign-off
-bench check, at ``LAGS`` = 48.
+Cycle counts are clk cycles of each run as the testbench prints them, at ``LAGS`` = 48 (``tower_rwc``)
+and at 64 (``tower_rwc_l64``). Every run has the same stimulus program at both grades. Where the queue
+depth changes what a run reaches, the row says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 52 20 8 8
+   :widths: 12 52 18 9 9
 
    * - Run
      - Stimulus
      - Covers
-     - Cycles
-     - Time (s)
+     - Cycles at 48
+     - Cycles at 64
    * - workload
      - Four frames back to back at one sample per cycle with ``north_ready`` high, a new set committed for
        every frame, then a valid gap. STATUS is read while each pass runs and after it has ended. Prints
-       ``frame_cycles`` (8,192).
+       ``frame_cycles`` (8,192 at both grades).
      - DR-1, DR-6, DR-12, throughput, power activity
-     - 37,859
-     - 1.4
+     - 37,858
+     - 39,907
    * - backpressure
      - Five frames back to back, with ``north_ready`` low after 504 transfers. The drain then holds exactly
        the entries that the third pass needs, so that pass ends on the last queue credit and STATUS shows
@@ -173,16 +183,19 @@ bench check, at ``LAGS`` = 48.
        frame is stored in the half that the third pass left. Two frames and 65,543 single strobes are then
        discarded by overrun while a commit is armed. After the release every result of the stalled passes is
        checked, the commit goes to the next stored frame and OVERRUN_DROPS reads 0xFFFF before its clear.
+       At 64 a pass fills 192 entries, so four frames are sent, the second pass ends on the last credit, the
+       third stops on credit and the fourth frame takes the half that the second left. Five frames are
+       stored (3,840 results) against six at 48 (3,072).
      - DR-4, overrun, queue full, pass end on the last credit, counter saturation
      - 128,551
-     - 3.2
+     - 124,455
    * - gaps
      - One frame with random valid gaps of up to one or up to three cycles after each sample, except in
        one quarter of the frame, preceded by valid samples outside any frame, then 9,000 idle cycles.
        ``north_ready`` is random throughout.
      - DR-1, history outside frames, skid
      - 23,350
-     - 0.6
+     - 23,350
    * - framing
      - Frame 1 takes a commit and is discarded by a stray ``west_seg`` while frame 0 dumps its last segment.
        Then two strobes in a row, a strobe without ``west_seg``, a missing segment strobe, a strobe one
@@ -190,21 +203,21 @@ bench check, at ``LAGS`` = 48.
        status clear meets a framing discard at one clk edge, and FRAMING_DROPS is saturated.
      - DR-2, C-1, status clear order, counter saturation
      - 94,799
-     - 2.3
+     - 94,799
    * - extremes
      - Rates of -128 to 127 (shift -8 and +7, saturated and at the rounding points), steps that wrap, an
        offset 0 frame and an offset 511 frame, segments of constant -512 and 511, and segments of reserved
        chips.
      - shift and phase generation, offsets, reserved chip
-     - 21,175
-     - 0.5
+     - 21,174
+     - 23,223
    * - saturation
      - Full-scale frames (I and Q of -512 with chip -1, then chip +1) after 700 samples of the same chip.
        Slowly rotating steps saturate the partial sums, both signs of both lane accumulators and the
        positive 16-bit results.
      - number formats
-     - 21,675
-     - 0.6
+     - 21,674
+     - 23,723
    * - axi
      - Every register, defaults, byte strobes, bits that do not exist, read-only registers, unmapped and
        unaligned addresses, a read and a write of one register at one edge, channel skew both ways and slow
@@ -215,7 +228,7 @@ bench check, at ``LAGS`` = 48.
        the strobe edge and one edge after.
      - DR-6, C-3, commit timing, AXI holders
      - 35,921
-     - 0.9
+     - 35,921
    * - reset_clk
      - The first frame runs on the defaults though the registers hold a set. ``rst_n`` alone in mid-frame and
        mid-pass with a commit armed, an access blocked in the reset and one in the first cycle after it,
@@ -223,14 +236,14 @@ bench check, at ``LAGS`` = 48.
        and a read of every register. A second ``rst_n`` alone with a commit written during the reset.
      - C-2, C-4, DR-5, reset release
      - 36,829
-     - 0.9
+     - 36,829
    * - reset_aclk
      - ``aresetn`` alone in mid-frame and mid-pass with a commit armed and a write whose address is held
        while its data waits, accesses in the first cycle after it and a read of every register. The next
        frame has no commit and must keep the snapshot from before the reset.
      - DR-3, DR-5
      - 32,515
-     - 0.9
+     - 32,515
    * - north_port
      - ``north_ready`` toggles every cycle from the start. In the first pass it is held low for 600 cycles and
        then toggles again, so the backlog drains with the skid register filling at every low edge and
@@ -239,10 +252,59 @@ bench check, at ``LAGS`` = 48.
        from the release on, and the next frame must deliver index 0 first.
      - F-1, F-2, toggling ``north_ready``
      - 35,467
-     - 1.0
+     - 35,467
+   * - north_stall
+     - Six frames back to back with a new set committed for each, and ``north_ready`` held low for 13,000
+       cycles from the start of the second frame's pass. STATUS and DROPS are read after the fifth frame's
+       strobe and after the last pass, and then cleared.
+     - DR-15, stall tolerance of each grade, overrun at 64
+     - 55,687
+     - 57,735
+   * - offsets
+     - 16 frames with a commit each and random ``north_ready``. The offsets take every coarse value with the
+       fine part at 63 (63, 127 and so on to 511) and then at 0 (448 down to 0).
+     - window shifter, every coarse offset
+     - 135,867
+     - 137,912
 
-The ten runs take about 12 s of CPU time together. Every run also checks the pass-through and every result
-index at the chosen ``LAGS`` (DR-12).
+The twelve runs take 6.1 s of CPU time together at 48 and 8.4 s at 64 in the sign-off bench check. Every
+run also checks the pass-through and every result index at the chosen ``LAGS`` (DR-12).
+
+The north_stall run tests the stall tolerance of DR-15 with one stimulus at both grades. We number its
+frames 0 to 5. ``north_ready`` falls at the start of frame 1's pass as the model estimates it, 12 cycles
+after the frame's last sample. At 48 the queue holds the passes of frames 1 and 2, and the stall ends long
+before a strobe needs either half, so no frame is lost. At 64 pass 1 fills 192 entries and pass 2 stops on
+credit after 66 groups. The strobe of frame 4, which needs the half of frame 2, then comes 716 cycles before
+pass 2 ends, and frame 4 is discarded by overrun. The results of every stored frame are checked in index
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - north_stall
+     - ``LAGS`` = 48
+     - ``LAGS`` = 64
+   * - frames stored
+     - 6
+     - 5 (frame 4 discarded by overrun)
+   * - results
+     - 3,072
+     - 3,840
+   * - STATUS after frame 4's strobe
+     - 0xC (PASS_BUSY, IN_FRAME)
+     - 0x6 (OVERRUN, PASS_BUSY)
+   * - DROPS after the last pass
+     - 0
+     - 1
+   * - DROPS and STATUS after the clear
+     - 0 and 0
+     - 0 and 0
+
+The offsets run was added for the grade. At 64 a mutant of one tap in the first stage of the window
+shifter survived the other runs, because that tap is reached only with an offset of 310 to 319 and a lag
+of 54 or more. The run holds the fine part of the offset at both ends of its range for every coarse value
+(offset bits 8 to 6), so that the shifter reads every tap of its first stage that a lag can reach. Offset
+319 is one of them.
 
 Each check was seen to fail once: a flipped result bit, a missing expected result, a changed stimulus hash, a
 wrong read value, a wrong response code, a commit moved by one aclk edge, a ``rst_n`` release one edge early
@@ -252,64 +314,134 @@ holder was full, a group that stops on queue credit after its first read, a rese
 north_port with a stale result delivered), and ``north_index`` left out of the reset.
 
 
+Coverage and mutants
+====================
+
+Each grade was run through ``signoff run --only lock,design,bench,coverage,mutants`` (runs test-48 and
+test-l64) on the RTL, testbench and vectors described here. All five checks pass at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tower_rwc`` (48)
+     - ``tower_rwc_l64`` (64)
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - lines
+     - 100% (765 of 765)
+     - 100% (765 of 765)
+   * - branches
+     - 99.2% (383 of 386)
+     - 99.2% (383 of 386)
+   * - mutants caught
+     - 30 of 30
+     - 29 of 30
+   * - control mutants caught
+     - 20 of 20
+     - 17 of 20
+
+The three branches that no run reaches are the same at both grades: the negative saturation of the 16-bit
+I and Q results in ``rwc_lane.sv`` and the scan-mode path of the reset synchroniser.
+
+Four mutants survive at 64, one of the 30 and three of the 20 control mutants. Each is kept as a weakness
+of the runs. The reasons below were found by reasoning and are not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 13
+     - test enable of lane 3's clock gate inverted
+     - In functional mode the gate is then always open, which costs power and changes no value.
+   * - 90
+     - reset term of the lane gate's enable stuck at 0
+     - No register behind the gate uses the reset, so nothing depends on the gate opening for it.
+   * - 105
+     - bit 8 of the queue credit stuck at 0 in the decrement
+     - A reservation into an empty queue gives 511 in place of 255. The count is wrong only from the first
+       group of a pass to the second group's reservation, which always comes before the first group
+       drains, and that decrement corrects it.
+   * - 96
+     - ``read_end`` also loads during dump stalls
+     - A pass releases its half one cycle early. Only a frame strobe placed at that exact cycle would show
+       it, and the vectors keep every such decision 300 cycles from the model's estimate.
+
+
 Abutted pair
 ============
 
 ``tb/tower_rwc_pair_tb.sv`` drives ``tower_rwc_pair``, two instances abutted west to east, with the same
-conventions as the block's testbench. Each instance has its own folder of ordinary vectors,
-``tests/cases/RUN/rwc0/`` and ``tests/cases/RUN/rwc1/``. The west pins take the stream of ``rwc0``, and the
-east pins must show exactly that stream four clk edges later, valid gaps included, two edges per
-instance. The stream that ``rwc1`` expects is generated two cycles later than that of ``rwc0`` and is
-checked against it. Each instance is configured over its own AXI4-Lite slice with its own settings and
-gets its own ``north_ready`` rules, and each north stream is checked against its own expected results.
-The bench refuses vectors in which both instances expect the same results, because a swap of the two
-would then go unseen.
+conventions as the block's testbench. It takes its top module from ``RWC_TOP`` as well, and the grade's
+design file sets ``tower_rwc_l64_pair``. Each instance has its own folder of ordinary vectors,
+``tests/cases/RUN/rwc0/`` and ``tests/cases/RUN/rwc1/``, under ``tests/cases/l64/`` for the grade. The west
+pins take the stream of ``rwc0``, and the east pins must show exactly that stream four clk edges later,
+valid gaps included, two edges per instance. The stream that ``rwc1`` expects is generated two cycles later
+than that of ``rwc0`` and is checked against it. Each instance is configured over its own AXI4-Lite slice
+with its own settings and gets its own ``north_ready`` rules, and each north stream is checked against its
+own expected results. The bench refuses vectors in which both instances expect the same results, because a
+swap of the two would then go unseen.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Does
-     - Cycles
+     - Cycles at 48
+     - Cycles at 64
    * - ``pair_stream``
      - three frames, range offsets 37, 37 and 490 west against 300, 5 and 5 east, one commit placed
        between the two instances' strobes of frame 1, so the west instance applies it a frame later
-     - 29,976
+     - 29,975
+     - 32,025
    * - ``pair_backpressure``
      - five frames, random ``north_ready`` west, the east instance held until its fifth frame is
-       discarded by overrun while the west one stores it
+       discarded by overrun while the west one stores it (at 64 the east instance discards its fourth
+       and fifth frames and stores three)
      - 55,728
+     - 59,824
    * - ``pair_framing``
      - the block's framing sequence on the pair stream (stray, doubled and missing strobes, a short
        frame, valid gaps, a status clear that meets a discard), different settings on each instance
      - 34,955
+     - 39,051
    * - ``pair_offsets``
      - 16 frames with a commit each, so that each instance takes every coarse offset 0 to 7 twice, the
        east instance in reverse order
      - 135,866
+     - 137,914
    * - ``pair_queue``
      - four frames with ``north_ready`` held low for 17,000 and 23,000 cycles, so that both queues fill,
-       a pass stops on credit and the queue wraps while deep
+       a pass stops on credit and the queue wraps while deep (at 64 the same stimulus discards one frame
+       by overrun in each instance, which stores three)
      - 44,989
+     - 49,085
 
-All five runs pass in Verilator, in 14.6 s of CPU together. The pair's mutants check catches 26 of 30
-mutants and 18 of 20 in control logic. The four survivors are explained by reasoning, not by proof. One
-needs a lag above 46, which no pass reads, one changes only the reset value of ``select1``, which every
-stored frame loads first, one holds a lane's clock gate open, which costs power only, and one acts in scan
-mode only. These figures are for the RTL before the array recoding of runs/09_rtl_registers.rst. A copy of the pair top with a cross-wired stream
-field, with the instances in reverse order, with the two north vectors swapped, with the two
-``north_ready`` bits swapped and with the two ``axi_rdata`` slices swapped each failed at least one run.
-The reversed order is caught only by the commit between the two strobes in ``pair_stream``. Icarus
-builds the bench but had not finished ``pair_stream`` after 11 minutes, so no Icarus result is claimed.
+All five runs pass at both grades in the sign-off lock, design and bench checks, in 4.1 s of CPU together at
+48 and 6.3 s at 64. The pair's coverage and mutants were not run at 64. At 48 the pair's mutants check
+catches 26 of 30 mutants and 18 of 20 in control logic. The four survivors are explained by reasoning, not
+by proof. One needs a lag above 46, which no pass reads, one changes only the reset value of ``select1``,
+which every stored frame loads first, one holds a lane's clock gate open, which costs power only, and one
+acts in scan mode only. These figures are for the RTL before the array recoding of
+runs/09_rtl_registers.rst. A copy of the pair top with a cross-wired stream field, with the instances in
+reverse order, with the two north vectors swapped, with the two ``north_ready`` bits swapped and with the
+two ``axi_rdata`` slices swapped each failed at least one run. The reversed order is caught only by the
+commit between the two strobes in ``pair_stream``. Icarus builds the bench but had not finished
+``pair_stream`` after 11 minutes, so no Icarus result is claimed.
 
 
 Rerunning
 =========
 
 The vectors are regenerated with ``python3 model/gen_cases.py`` (``--lags N`` for another ``LAGS``, about
-10 s), and the result is committed together with the generator. The testbench is built and run from the
-project root as follows. The build also needs a Verilog model of the kit clock gate ``ICGx1_ASAP7_75t_R``
-(a latch on the low phase of CLK holding ENA or SE, ANDed with CLK), shown here as ``icg_model.sv``:
+10 s), those of the grade with ``python3 model/gen_cases.py --lags 64 --out tests/cases/l64``, and the
+result is committed together with the generator. The testbench is built and run from the project root as
+follows. The build also needs a Verilog model of the kit clock gate ``ICGx1_ASAP7_75t_R`` (a latch on the
+low phase of CLK holding ENA or SE, ANDed with CLK), shown here as ``icg_model.sv``:
 
 .. code-block:: sh
 
@@ -317,19 +449,24 @@ project root as follows. The build also needs a Verilog model of the kit clock g
        tb/tower_rwc_tb.sv rtl/*.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv icg_model.sv
    build/tb/obj/Vtower_rwc_tb +test=workload +period_ns=1
 
+The grade is built the same way with ``-DRWC_TOP=tower_rwc_l64`` and ``rtl/l64/tower_rwc_l64.sv`` added to
+the files, and run with ``+test=l64/workload``.
+
 
 Not covered
 ===========
 
 - Pipeline latencies are checked only within the margins above. The exact edges of IN_FRAME (W + 1), of
-  the status events (W + 2) and of ``frame_done`` are not checked, except that a status clear at E = W + 1
-  must meet the event of the sample at W.
+  the status events (W + 2), of ``frame_done`` and of the release of a half at the end of a pass are not
+  checked, except that a status clear at E = W + 1 must meet the event of the sample at W. Mutant 96 at 64
+  survives for this reason.
 - An access performed at the first aclk edge after ``rst_n`` falls, and a status clear that meets a reset,
   are not exercised.
 - A framing discard and an overrun raised by one sample are not exercised. We found no sequence that
   reaches it, because the frame in progress holds the half that a new strobe would need.
-- ``LAGS`` other than the default runs in the model only, because the testbench does not override it. The
-  generator builds every run at 52 to 64 without a timing hazard, but those vectors are not simulated.
+- ``LAGS`` of 52, 56 and 60 runs in the model only, because the testbench does not override ``LAGS`` and
+  only 48 and 64 have a top module. The generator builds every run at those values without a timing
+  hazard, but those vectors are not simulated.
 - Scan shift (``scan_en`` and ``scan_mode`` at 1) and unknown values are left to the scan shift and
   four-state reset simulations.
 - AXI traffic is directed. No long random sequence of overlapping accesses is run. Writes are never
