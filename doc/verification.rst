@@ -507,7 +507,8 @@ four AXI ready and valid outputs, ``axi_bresp`` and ``axi_rresp`` must be 0 or 1
 INFO is read once and must return ``LAGS`` and ``BINS`` with OKAY. The ready inputs stay low, except
 ``axi_rready`` during that read, because a handshake would clear a valid register that lacks its reset.
 Icarus takes an unknown ``if`` condition as false, so the simulation finds registers that keep an unknown
-value, not every unknown that a gate-level simulation would show.
+value, not every unknown that a gate-level simulation would show. With ``DESIGN=tower_rwc_l64`` the same
+testbench runs the grade's top module (``RWC_TOP``), and INFO must then read 0x3040.
 
 The SLVT share counts standard cells by their suffix (``_R``, ``_L``, ``_SL``, ``_SRAM``). The cell names
 and pins come from the kit's LEF files in ``$FLOW_HOME/platforms/asap7/lef``. The six macros and the tap and
