@@ -347,6 +347,7 @@ if {![info exists ::sram_clock_sources]} {
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 } else {
   # AFTER THE TREE
+  set ::sram_leaves {}
   dict for {name source} $::sram_clock_sources {
     set iterm [[$block findInst $name] findITerm clk]
     set x [[$iterm getBBox] xCenter]
@@ -357,6 +358,18 @@ if {![info exists ::sram_clock_sources]} {
     }
     $iterm connect $net
     puts "Clock of $name hung on [$net getName]"
+
+    # A fakeram clock pin loads 25 fF, about as much as the 20 registers of a leaf, and on the
+    # grade's channel leaves it took the TT clock pin slew to 55.4 ps (run l64-first-pass). With
+    # SRAM_OWN_LEAF set, the pin gets a leaf buffer of its own beside the one it was hung under.
+    if {[info exists ::env(SRAM_OWN_LEAF)] && $::env(SRAM_OWN_LEAF)} {
+      set leaf [own_branch [regsub -all {[^A-Za-z0-9]+} $name _]_sram [list $iterm] 1]
+      if {$leaf eq ""} {
+        utl::error FLW 7303 "No leaf buffer above the clock pin of $name."
+      }
+      lappend ::sram_leaves $leaf
+      puts "Clock of $name on a leaf of its own, [$leaf getName]"
+    }
   }
   unset ::sram_clock_sources
 
@@ -459,6 +472,16 @@ if {![info exists ::sram_clock_sources]} {
       }
     }
     puts "[$inst getName] on its own branch, its registers at [format %.1f [mean_arrival $pins]] ps"
+  }
+
+  # An SRAM leaf that a late branch has left without its pin goes.
+  foreach leaf $::sram_leaves {
+    set output [[$leaf findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      puts "[$leaf getName] left without a load, removed"
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $output
+    }
   }
 
   # NORTH PORT REGISTERS

@@ -86,6 +86,10 @@ export CTS_CLUSTER_DIAMETER = 30
 # under its 15 ps on the routed block and inserted 5,107 buffers (runs/17_release_1_1.rst).
 # The abutted pair timed flat reads hold inside a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
+# Each SRAM clock pin gets a leaf buffer of its own (flow/common/clock.tcl). Hung on a channel leaf
+# of 20 registers, the 25 fF pin of bank2 took three clock pins to 55.4 ps at TT on the routed block,
+# over the tree's 54 ps (run l64-first-pass).
+export SRAM_OWN_LEAF   = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
