@@ -116,15 +116,16 @@ Open:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `tower_rwc`; `rtl/pair/` the abutted pair |
+| `rtl/` | SystemVerilog RTL, one module per file, top `tower_rwc`; `rtl/pair/` the abutted pair; `rtl/l64/` the 48-bin grade's top and pair |
 | `sim/` | simulation models of the two SRAM macros (the kit's model ORs a write into the old word) |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | self-checking testbenches of the block and the pair, generated vectors (`tests/cases/`), scan, reset and bad-input cases |
 | `constraints/` | SDC by clock and interface; `func.sdc` and `shift.sdc` hold each mode's case analysis, `flow.sdc` is what the flow reads, `views.sdc` what the timing views are written from |
-| `flow/tower_rwc/`, `flow/tower_rwc_pair/` | flow settings and Tcl of both levels: floorplan, pins, power grid, scan, placement, clock, ECO |
+| `flow/common/`, `flow/pair/` | flow library of the block and of the pair, shared by both grades: floorplan, pins, power grid, scan, placement, clock, ECO |
+| `flow/tower_rwc*/` | each level's own settings (`config.mk`) |
 | `mk/` | make fragments for the hand-off views and the pair |
 | `tools/` | own checks, clock report, scan shift simulation, views, flat pair timing, feed points, layout picture |
-| `signoff/` | sign-off configurations, the locked limits, the feed points and the pending list |
+| `signoff/` | sign-off configurations of both grades and their pairs, the locked limits, the feed points and the pending list |
 | `doc/` | specification, interface, plan review, verification and integration notes |
 | `runs/` | run table, run records, layout and map pictures |
 
@@ -137,15 +138,16 @@ Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Nothing else is downl
 ## Commands
 
 The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml --only
-lock,design,bench,coverage,mutants`. CI (`.ci/run`) runs it beside the flow through global placement,
-then `signoff run --early` on the placed database, the pair's early check and bench,
-`tools/check_floorplan.tcl`, the own checks and the case of `tools/pair_views.py`. On a clean clone of
-commit 0ff9430 with an empty HOME it passed in 17 min 10 s, at low priority beside a `make signoff` on
-eight threads; on an otherwise idle machine of the earlier kind, at commit c3f4957, in 20 min 32 s.
+lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48-bin grade). CI
+(`.ci/run`) runs it for both grades side by side, each beside its own chain of the flow through global
+placement, `signoff run --early` on the placed database, the pair's early check and bench,
+`tools/check_floorplan.tcl` and the own checks, and then the case of `tools/pair_views.py`. On a clean
+clone of commit f58d0c7 with an empty HOME it passed in 898 s (15 min) at low priority, beside the clock
+tree and global routing of both grades on seven threads each (run `ci-f58d0c7`).
 
 | Command | Does |
 |---|---|
-| `make test` | lock, design, bench, coverage and mutants of the block through sign-off |
+| `make test` | lock, design, bench, coverage and mutants of the block through sign-off (`make test DESIGN=tower_rwc_l64` for the grade) |
 | `make synth` ... `make route`, `make final` | the block's flow to each stage and its GDS, in `build/tower_rwc` |
 | `make eco` | the closure ECO on the routed block, in the flow variant `eco`: a guard on the tree's clock pin slew at TT (54 ps), slew, setup and hold repair with the tree left as built, new and resized cells a site clear of their neighbours, then one round of detailed routing in a session of its own |
 | `make views`, `make check-views` | the hand-off views and their comparison with the routed block (setup, hold, early and late clock-to-output at SS, TT and FF) |
@@ -154,11 +156,14 @@ eight threads; on an otherwise idle machine of the earlier kind, at commit c3f49
 | `make pair-timing` | the pair timed flat at SS and FF from both levels' sign-off netlists and parasitics |
 | `make pair-views` | the pair's seam timed on the block's views against flat timing, within 10 ps at SS and FF |
 | `make pair-grid-ir` | the pair grid's static drop with the block current at its feed points (`tools/pair_grid_ir.py`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check, with each step's log in `build/signoff_logs` |
+| `make signoff` | both grades side by side, each as `make signoff-grade`, with one detailed routing at a time on the machine (a lock in `/var/tmp`) |
+| `make signoff-grade DESIGN=...` | one grade's block and pair from a clean checkout to GDS, `signoff run` on each, and every own check, with each step's log in `build/signoff_logs/DESIGN` |
 | `make early`, `make check-floorplan`, `make own-checks`, `make final-checks` | CI's checks, and the own checks of the routed block |
 | `make hold-margin` | hold at FF in both modes on sign-off's netlist and parasitics: at least 5 ps into registers and 20 ps into SRAM inputs (`tools/hold_margin.tcl`; part of `make final-checks`) |
-| `make stage-digests` | SHA-256 of each stage's database and of the GDS without its dates, in `build/stage_digests.txt` (`tools/stage_digest.py`; the last step of `make signoff`) |
-| `make feed-points` | regenerates `signoff/tower_rwc_feed.toml` from the floorplan |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `make stage-digests` | SHA-256 of each stage's database and of the GDS without its dates, in `build/DESIGN/stage_digests.txt` (`tools/stage_digest.py`; the last step of `make signoff-grade`) |
+| `make feed-points` | regenerates `signoff/DESIGN_feed.toml` from the floorplan |
+| `tools/band_area.py NETLIST STAT W H` | cell area of each floorplan band and the south band's share for equal density |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--lags 64 --out tests/cases/l64` for the grade) |
 
-`build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
+Every target takes the grade from `DESIGN` (`tower_rwc` by default, or `tower_rwc_l64`), and the pair
+targets work on that grade's pair. `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
