@@ -10,8 +10,9 @@ no channel between them. These notes give what the SoC needs to place, clock, fe
 ``LAGS`` = 64, with 48 bins, and its abutment level is ``tower_rwc_l64_pair``. It has the same clocks,
 resets, modes, ports, pin edges and layers, so the SoC wires and clocks either grade the same way, but it
 has an outline of its own, sends more results and tolerates a shorter stall on ``north_ready`` (section
-Result stream). The grade is still being laid out, so every other figure in these notes is that of
-``tower_rwc``.
+Result stream). Its die is 131.328 x 259.200 µm against 126.144 x 250.560 µm, and the pair pitch is one
+die width of the grade. The grade has been laid out once (run ``l64-first-pass``) and is not signed off,
+so every other figure in these notes is that of ``tower_rwc``.
 
 
 Outline and abutment
@@ -452,8 +453,10 @@ Open items
   pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` stand in and pass.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates; hold
   into the SRAM inputs carries the 20 ps guard band above for it.
-- ``tower_rwc_l64`` and ``tower_rwc_l64_pair`` are still being laid out and are not signed off. Their open
-  items stand in ``signoff/pending`` until the grade is released.
+- ``tower_rwc_l64`` and ``tower_rwc_l64_pair`` have been laid out once and are not signed off. Their open
+  items (``clk`` skew 82.1 ps, hold +2.2 ps between registers at FF, the seam on the views against flat
+  timing) are in runs/18_grade_l64.rst, and the pair's two sign-off items stand in ``signoff/pending``
+  until the grade is released.
 - Release 1.1 (commit 16dcf6f, run ``rc-16dcf6f-3``) replaces release 1.0 (commit 45ad23c, run
   ``release-1.0``), whose block had +7.1 ps of hold at FF into an SRAM data pin, under the guard band,
   and a clock pin slew of 57.6 ps at TT; release 1.1 has +22.0 ps and 39.1 ps. The outline, pins,

@@ -421,3 +421,33 @@ standard cells and macros, without fill.
      - 0
      - 17,979
      - :doc:`17_release_1_1`
+   * - synth-l64
+     - 9244832 (tower_rwc_l64)
+     - synthesis of the 48-bin grade: 83,679 cells, 10,723 µm² before scan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,602
+     - :doc:`18_grade_l64`
+   * - l64-first-pass
+     - f58d0c7 (tower_rwc_l64)
+     - first full pass of the grade to the ECO's GDS and sign-off of both its levels; block fails only on its record row, pair on slack, ir, levels and record
+     - +44.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 19,333
+     - :doc:`18_grade_l64`
+   * - lib-9244832
+     - 9244832, f58d0c7 from the clock tree, 576b838 for the ECO, on a clean clone (NUM_CORES=7, ROUTE_CORES=12)
+     - tower_rwc on the shared flow library to the ECO's GDS: all 25 stage digests equal to release 1.1's
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 17,979
+     - :doc:`18_grade_l64`

@@ -127,8 +127,12 @@ def main():
     print(f"{len(used)} cell types from {kit_dir}")
 
     # COMPILE AND RUN
+    # The bench instantiates the netlist's top module, tower_rwc or its grade.
+    top = re.search(r"^module\s+(\w+)", renamed, re.M)
+    if top is None:
+        fail(f"no module in {netlist_path}")
     image = os.path.join(arguments.work, "scan_shift.vvp")
-    command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image,
+    command = ["iverilog", "-g2012", f"-DRWC_TOP={top.group(1)}", "-s", "scan_shift_tb", "-o", image,
                *model_files, wrapper_path, renamed_path, *SRAM_MODELS, BENCH]
     result = subprocess.run(command, capture_output=True, text=True)
     errors = [line for line in (result.stdout + result.stderr).splitlines() if "sorry:" not in line]

@@ -1,4 +1,8 @@
 // Scan shift flush through every chain of the stitched netlist.
+`ifndef RWC_TOP
+`define RWC_TOP tower_rwc
+`endif
+
 `timescale 1ps/1ps
 
 module scan_shift_tb;
@@ -25,7 +29,7 @@ module scan_shift_tb;
   int          value;
   bit          failed;
 
-  tower_rwc dut (
+  `RWC_TOP dut (
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (1'b1),

@@ -16,6 +16,53 @@ GDS is equal, and the one drawn from `rc-16dcf6f-3`'s database is equal to it by
 macros in the north corners, the lag array and code line in the south band, and the stream pins
 halfway up the south band on both edges.
 
+## The 48-bin grade (not released)
+
+`tower_rwc_l64` is `tower_rwc` at `LAGS` = 64 (48 bins, 768 results a frame), a second macro beside the
+released one, with the abutment level `tower_rwc_l64_pair`. Its top module (`rtl/l64/`) wraps
+`tower_rwc` and adds no logic. It is laid out through a first full pass, run `l64-first-pass`, from
+commit f58d0c7 ([runs/18_grade_l64.rst](runs/18_grade_l64.rst)); it is not signed off.
+
+![Routed tower_rwc_l64, run l64-first-pass](runs/l64_first_pass.png)
+
+| Item | Figure | Run |
+|---|---|---|
+| Bench at 64 lags, 12 runs, `bench_frame_cycles` | all pass, 8,192 | `l64-first-pass` sign-off |
+| Coverage, mutants | 100% lines, 99.2% branches; 29 of 30 and 17 of 20 control | `l64-first-pass` sign-off |
+| DR-15, `north_ready` low 13,000 cycles from the start of a pass | no frame lost at 48, one overrun at 64, stored results exact | `north_stall` in both benches |
+| Cells | 83,679 synthesized, 91,044 after global routing, 91,393 routed (ECO) | `l64-first-pass` |
+| Outline | die 131.328 x 259.200 um (34,040 um2), core 129.168 x 257.040 um, 56.06% at the floorplan, 58.6% routed | `l64-first-pass` |
+| Placed WNS at SS, ideal clocks | +88.3 ps | `l64-first-pass` |
+| Setup at SS / FF, hold at FF / SS (sign-off) | +44.5 / +209.2 ps, +2.2 / +24.0 ps | `l64-first-pass` |
+| TT clock pin slew | 34.8 ps at sign-off (33.6 ps before the ECO, target 54) | `l64-first-pass` |
+| `clk` insertion and skew, `aclk` | 332.2 ps and 82.1 ps (over 80), 335.1 ps and 9.6 ps; both clocks 85.0 ps | `tools/clock_report.tcl` |
+| West/east port registers, north port registers | spread 5.2 ps, 0 west later; 0 of 43 later than the `clk` mean | `tools/clock_report.tcl` |
+| SLVT share, IR drop, power | 13.9% of 91,393 cells; 0.81%; 79.9 mW | `l64-first-pass` |
+| Hold margin at FF | registers +2.2 ps (floor 5, func mode), SRAM inputs +28.7 ps (floor 20) | `make hold-margin` |
+| Views against the routed block | worst 2.1 ps of 1,104 arcs a corner | `make check-views` |
+| Flat pair (`make pair-timing`) | seam setup +569.6 ps at SS, hold +67.9 ps at FF; inside setup +12.4 ps at SS, hold +2.2 ps at FF | `l64-first-pass` |
+| Pair grid drop, current at the feed points | 0.172% (limit 0.5%) | `make pair-grid-ir` |
+
+The shared flow library leaves `tower_rwc` as released: run `lib-9244832`, a clean clone that rebuilt
+`tower_rwc` to the ECO's GDS on the library (clock tree onwards at f58d0c7), gave all 25 stage digests
+of release 1.1, ECO GDS `1fd5b0bd...` included. CI checks both grades side by side (898 s, run
+`ci-f58d0c7`).
+
+Open items of the grade:
+
+- `clk` skew 82.1 ps against 80 on the routed block: the `queue1` clock pin and the earliest
+  registers arrive at 250.1 ps against a mean of 305.3 ps. The clock step raised `queue1` onto a branch
+  of its own because placement parasitics read it at 348.8 ps.
+- Hold at FF between registers +2.2 ps against the 5 ps floor, on the scan hop
+  `u_core.u_banks.bank_wdata[0][39]` to `u_core.u_dump.dump_q[326]/SI` in the functional mode.
+- The seam timed on the grade's views is 12.9 and 14.1 ps off flat setup at SS and FF and 10.3 ps off
+  flat hold at SS, against 10 ps (`make pair-views`).
+- The pair's port slack (output setup -305.0 ps, input hold -255.7 ps at SS) and IR drop (4.45% and
+  6.08%) are the grade's rows in `signoff/pending`, the same two items as `tower_rwc_pair`'s 'tool:'
+  rows; `make pair-timing` and `make pair-grid-ir` stand in and pass.
+- The die area is not yet a goal in the grade's limits.
+- No clean clone of one commit has yet built both grades with one `make signoff`.
+
 ## Release 1.1
 
 Release 1.1 is commit 16dcf6f. Its record is [runs/17_release_1_1.rst](runs/17_release_1_1.rst), and
