@@ -121,6 +121,11 @@ Sign-off and own checks
            error run: runs/signoff.csv has no row for tower_rwc_l64: run once with --record, and commit it
    SIGNOFF FAIL tower_rwc_l64 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``runs/signoff.csv`` had no row of the grade, so the run was repeated with ``--record``, which wrote the
+grade's 14 rows, and that run passed::
+
+   SIGNOFF PASS tower_rwc_l64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Its figures: setup +44.5 ps at SS (+157.0 TT, +209.2 FF, shift mode +195.2 at SS), hold +2.2 ps at FF
 (+16.4 TT, +24.0 SS), clock pin slew 34.8 ps at TT, sign-off's clock skew 49.3 ps and port register
 skew 17.1 ps, IR drop 0.81% (5.7 mV), power 79.9 mW, 0 DRC markers against the rules (22,795 stock
@@ -265,4 +270,5 @@ What is open
 - The pair's ``slack`` and ``ir`` are listed in ``signoff/pending`` as the grade's rows, with the figures
   above.
 - The die area is not a goal of the grade's limits yet.
-- A clean clone of one commit has not yet built both grades with ``make signoff``.
+- A clean clone of one commit has not yet built both grades with ``make signoff``, and the grade's
+  sign-off rests on a second ``signoff run`` with ``--record`` after ``make signoff-grade``.

@@ -13,6 +13,20 @@ tower_rwc,setup_slack_ns,0.048187
 tower_rwc,synth_cells,74595
 tower_rwc,timed_endpoints,44304
 tower_rwc,wire_length_um,347042
+tower_rwc_l64,bench_frame_cycles,8192
+tower_rwc_l64,cell_area_um2,12310.9
+tower_rwc_l64,core_area_um2,33201.3
+tower_rwc_l64,die_area_um2,34040.2
+tower_rwc_l64,excepted_endpoints,5170
+tower_rwc_l64,exceptions,6
+tower_rwc_l64,hold_slack_ns,0.002238
+tower_rwc_l64,max_delays_ns,1
+tower_rwc_l64,period_ns,1
+tower_rwc_l64,power_mw,79.9083
+tower_rwc_l64,setup_slack_ns,0.044482
+tower_rwc_l64,synth_cells,83679
+tower_rwc_l64,timed_endpoints,49300
+tower_rwc_l64,wire_length_um,423455
 tower_rwc_pair,bench_frame_cycles,8192
 tower_rwc_pair,cell_area_um2,33.534
 tower_rwc_pair,core_area_um2,68222.3

@@ -21,7 +21,9 @@ halfway up the south band on both edges.
 `tower_rwc_l64` is `tower_rwc` at `LAGS` = 64 (48 bins, 768 results a frame), a second macro beside the
 released one, with the abutment level `tower_rwc_l64_pair`. Its top module (`rtl/l64/`) wraps
 `tower_rwc` and adds no logic. It is laid out through a first full pass, run `l64-first-pass`, from
-commit f58d0c7 ([runs/18_grade_l64.rst](runs/18_grade_l64.rst)); it is not signed off.
+commit f58d0c7 ([runs/18_grade_l64.rst](runs/18_grade_l64.rst)). `signoff run
+signoff/tower_rwc_l64.toml --record` gives SIGNOFF PASS (28 checks) on its ECO database, but two own
+targets are missed (`clk` skew and hold margin, below), so the grade is not released.
 
 ![Routed tower_rwc_l64, run l64-first-pass](runs/l64_first_pass.png)
 
