@@ -197,6 +197,11 @@ as 'tool:' rows, ``levels``, because the block's run had failed on its record, a
    fail drop/VDD: 4.4517 % (at most 0.5), 31.2 mV at u_rwc0 (65.58, 138.24)
    fail drop/VSS: 6.0789 % (at most 0.5), 42.6 mV at u_rwc1 (196.236, 138.24)
 
+Once the block had passed, the pair's run was repeated with ``--record``, with its two items listed in
+``signoff/pending`` as the grade's rows::
+
+   SIGNOFF OPEN tower_rwc_l64_pair (not signed off): 26 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
 The flat pair (``make pair-timing``) passes: across the seam, setup +569.6 ps at SS and hold +67.9 ps at
 FF; inside the instances, setup +12.4 ps at SS and hold +2.2 ps at FF. The pair's grid drop with the
 block's current at its feed points (``make pair-grid-ir``) is 0.172%. The seam timed on the grade's views
@@ -268,7 +273,7 @@ What is open
 - The seam on the grade's views is 12.9 and 14.1 ps from flat setup at SS and FF and 10.3 ps from flat
   hold at SS, against 10 ps.
 - The pair's ``slack`` and ``ir`` are listed in ``signoff/pending`` as the grade's rows, with the figures
-  above.
+  above; the pair's sign-off is OPEN on them alone.
 - The die area is not a goal of the grade's limits yet.
 - A clean clone of one commit has not yet built both grades with ``make signoff``, and the grade's
   sign-off rests on a second ``signoff run`` with ``--record`` after ``make signoff-grade``.

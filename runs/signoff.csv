@@ -27,6 +27,20 @@ tower_rwc_l64,setup_slack_ns,0.044482
 tower_rwc_l64,synth_cells,83679
 tower_rwc_l64,timed_endpoints,49300
 tower_rwc_l64,wire_length_um,423455
+tower_rwc_l64_pair,bench_frame_cycles,8192
+tower_rwc_l64_pair,cell_area_um2,33.534
+tower_rwc_l64_pair,core_area_um2,73287.2
+tower_rwc_l64_pair,die_area_um2,73574.6
+tower_rwc_l64_pair,excepted_endpoints,16
+tower_rwc_l64_pair,exceptions,6
+tower_rwc_l64_pair,hold_slack_ns,-0.255705
+tower_rwc_l64_pair,max_delays_ns,1
+tower_rwc_l64_pair,period_ns,1
+tower_rwc_l64_pair,power_mw,159.891
+tower_rwc_l64_pair,setup_slack_ns,-0.305025
+tower_rwc_l64_pair,synth_cells,0
+tower_rwc_l64_pair,timed_endpoints,738
+tower_rwc_l64_pair,wire_length_um,3673.16
 tower_rwc_pair,bench_frame_cycles,8192
 tower_rwc_pair,cell_area_um2,33.534
 tower_rwc_pair,core_area_um2,68222.3

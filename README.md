@@ -24,6 +24,8 @@ released one, with the abutment level `tower_rwc_l64_pair`. Its top module (`rtl
 commit f58d0c7 ([runs/18_grade_l64.rst](runs/18_grade_l64.rst)). `signoff run
 signoff/tower_rwc_l64.toml --record` gives SIGNOFF PASS (28 checks) on its ECO database, but two own
 targets are missed (`clk` skew and hold margin, below), so the grade is not released.
+`signoff run signoff/tower_rwc_l64_pair.toml --record` gives SIGNOFF OPEN (26 checks pass), open only on
+port slack and IR drop, the pair's two rows in `signoff/pending`.
 
 ![Routed tower_rwc_l64, run l64-first-pass](runs/l64_first_pass.png)
 
