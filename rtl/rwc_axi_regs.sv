@@ -3,8 +3,10 @@ module rwc_axi_regs #(
   parameter int LAGS = 48
 ) (
   input  logic             aclk,
-  input  logic             rst_n,
-  input  logic             clk_rst_n,
+  input  logic             aclk_rst_n,       // synchronised, asserts asynchronously
+  input  logic             clk_rst_n,        // synchronised, asserts asynchronously
+  input  logic             aclk_reset_seen,  // registered on clk from aclk_rst_n
+  input  logic             clk_reset_seen,   // registered on clk from clk_rst_n
   input  logic             scan_en,
 
   // Byte address bits 1:0 and data bits 15:9 select nothing in the register map.
@@ -50,8 +52,14 @@ module rwc_axi_regs #(
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic        clk_in_reset;     // clk reset as seen on aclk
+  logic        rst_n;
+  logic        clk_in_reset;     // clk reset as registered on aclk, for the ready outputs
   logic        blocked;
+  logic        aw_ready_q;
+  logic        w_ready_q;
+  logic        ar_ready_q;
+  logic        b_valid_q;
+  logic        r_valid_q;
   logic        aw_full;
   logic [5:0]  aw_word;
   logic        w_full;
@@ -69,18 +77,32 @@ module rwc_axi_regs #(
   logic        reg_clk;
 
   // RESET STATE
+  // The aclk registers reset on the clk side's registered view of the aclk reset, so that they
+  // and the clk side's commit and clear logic see that reset from the same edge. Accesses stop
+  // on the clk side's registered view of the clk reset, which also decides the commits that the
+  // clk reset drops.
+  assign rst_n = ~aclk_reset_seen;
+  assign blocked = aclk_reset_seen | clk_reset_seen;
+
   always_ff @(posedge aclk) begin
     clk_in_reset <= ~clk_rst_n;
   end
 
-  assign blocked = ~rst_n | clk_in_reset;
+  // PORT OUTPUTS
+  // Both valids are 0 from the fall of aresetn. The readies are 0 from the fall of aresetn and,
+  // in a clk reset, from the first aclk edge after the fall of rst_n.
+  assign axi_awready = aw_ready_q & ~clk_in_reset & aclk_rst_n;
+  assign axi_wready = w_ready_q & ~clk_in_reset & aclk_rst_n;
+  assign axi_arready = ar_ready_q & ~clk_in_reset & aclk_rst_n;
+  assign axi_bvalid = b_valid_q & aclk_rst_n;
+  assign axi_rvalid = r_valid_q & aclk_rst_n;
 
   // HOLDING REGISTERS
   assign aw_take = axi_awvalid & axi_awready;
   assign w_take = axi_wvalid & axi_wready;
   assign ar_take = axi_arvalid & axi_arready;
-  assign write_go = aw_full & w_full & ~axi_bvalid & ~blocked;
-  assign read_go = ar_full & ~axi_rvalid & ~blocked;
+  assign write_go = aw_full & w_full & ~b_valid_q & ~blocked;
+  assign read_go = ar_full & ~r_valid_q & ~blocked;
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
@@ -108,17 +130,16 @@ module rwc_axi_regs #(
     end
   end
 
-  // Readies follow the next holder state and the clk reset as it will be registered, so that
-  // they are low in exactly the cycles in which clk_in_reset blocks the slave.
+  // Each ready register follows its holder's next state.
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      aw_ready_q <= 1'b0;
+      w_ready_q <= 1'b0;
+      ar_ready_q <= 1'b0;
     end else begin
-      axi_awready <= ~((aw_full & ~write_go) | aw_take) & clk_rst_n;
-      axi_wready <= ~((w_full & ~write_go) | w_take) & clk_rst_n;
-      axi_arready <= ~((ar_full & ~read_go) | ar_take) & clk_rst_n;
+      aw_ready_q <= ~((aw_full & ~write_go) | aw_take);
+      w_ready_q <= ~((w_full & ~write_go) | w_take);
+      ar_ready_q <= ~((ar_full & ~read_go) | ar_take);
     end
   end
 
@@ -148,13 +169,13 @@ module rwc_axi_regs #(
   // WRITE RESPONSE
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      axi_bvalid <= 1'b0;
+      b_valid_q <= 1'b0;
       axi_bresp <= RESP_OKAY;
     end else if (write_go) begin
-      axi_bvalid <= 1'b1;
+      b_valid_q <= 1'b1;
       axi_bresp <= wr_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      b_valid_q <= 1'b0;
     end
   end
 
@@ -251,13 +272,13 @@ module rwc_axi_regs #(
   // READ RESPONSE
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      axi_rvalid <= 1'b0;
+      r_valid_q <= 1'b0;
       axi_rresp <= RESP_OKAY;
     end else if (read_go) begin
-      axi_rvalid <= 1'b1;
+      r_valid_q <= 1'b1;
       axi_rresp <= rd_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      r_valid_q <= 1'b0;
     end
   end
 

@@ -3,6 +3,8 @@ module rwc_config (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                aclk_rst_n,
+  output logic                clk_reset_seen,
+  output logic                aclk_reset_seen,
 
   input  logic [8:0]          reg_offset,
   input  logic [16*8-1:0]     reg_rate,
@@ -28,6 +30,8 @@ module rwc_config (
 );
 
   logic       any_reset;
+  logic       clk_reset_prev;
+  logic       req_before;      // req_toggle before the last clk edge
   logic       commit_armed;
   logic       last;            // snapshot written most recently
   logic [8:0] snap_offset [2];
@@ -36,16 +40,32 @@ module rwc_config (
   logic       clear_framing;
   logic       clear_overrun;
 
-  assign any_reset = ~rst_n | ~aclk_rst_n;
+  // RESET VIEWS
+  // Both synchronised resets assert asynchronously. The commit and clear logic of both domains
+  // sees each of them only through one register here, loaded at every clk edge, so that all
+  // registers behind it take the same outcome at an edge. The aclk side resets on
+  // aclk_reset_seen and stops performing accesses on clk_reset_seen.
+  always_ff @(posedge clk) begin
+    clk_reset_seen <= ~rst_n;
+    clk_reset_prev <= clk_reset_seen;
+    aclk_reset_seen <= ~aclk_rst_n;
+    req_before <= req_toggle;
+  end
+
+  assign any_reset = clk_reset_seen | aclk_reset_seen;
 
   // COMMIT ACKNOWLEDGE
-  // A commit is never seen as armed during either reset, so one that was armed when the reset
-  // started is dropped and the acknowledge catches up with the request.
+  // A commit armed when a reset starts is dropped: through an aclk reset the acknowledge follows
+  // the request, which that reset returns to 0, and at the edge after a clk reset is first seen
+  // it takes the request as it was before that first edge. A commit performed at that first edge
+  // itself stays armed through the clk reset, since the aclk side performs no access after it.
   assign commit_armed = (req_toggle ^ ack_toggle) & ~any_reset;
 
   always_ff @(posedge clk) begin
-    if (any_reset) begin
+    if (aclk_reset_seen) begin
       ack_toggle <= req_toggle;
+    end else if (clk_reset_seen & ~clk_reset_prev) begin
+      ack_toggle <= req_before;
     end else if (snap_take & commit_armed) begin
       ack_toggle <= ~ack_toggle;
     end
@@ -88,7 +108,8 @@ module rwc_config (
     overrun_seen <= clear_overrun_toggle;
   end
 
-  // The aclk reset returns both toggles to 0, which must not read as a clear.
+  // The aclk reset returns both toggles to 0, which must not read as a clear, and a clear that
+  // meets a reset of either domain is dropped.
   assign clear_framing = (clear_framing_toggle ^ framing_seen) & ~any_reset;
   assign clear_overrun = (clear_overrun_toggle ^ overrun_seen) & ~any_reset;
 

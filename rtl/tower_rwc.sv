@@ -57,6 +57,8 @@ module tower_rwc #(
   // RESETS
   logic clk_rst_n;
   logic aclk_rst_n;
+  logic clk_reset_seen;
+  logic aclk_reset_seen;
 
   rwc_reset_sync u_clk_reset (
     .clk       (clk),
@@ -132,8 +134,10 @@ module tower_rwc #(
     .LAGS (LAGS)
   ) u_regs (
     .aclk                 (aclk),
-    .rst_n                (aclk_rst_n),
+    .aclk_rst_n           (aclk_rst_n),
     .clk_rst_n            (clk_rst_n),
+    .aclk_reset_seen      (aclk_reset_seen),
+    .clk_reset_seen       (clk_reset_seen),
     .scan_en              (scan_en),
     .axi_awaddr           (axi_awaddr),
     .axi_wdata            (axi_wdata),
@@ -171,6 +175,8 @@ module tower_rwc #(
     .clk                  (clk),
     .rst_n                (clk_rst_n),
     .aclk_rst_n           (aclk_rst_n),
+    .clk_reset_seen       (clk_reset_seen),
+    .aclk_reset_seen      (aclk_reset_seen),
     .reg_offset           (reg_offset),
     .reg_rate             (reg_rate),
     .reg_step             (reg_step),
