@@ -92,8 +92,10 @@ a branch of their own that arrives ahead of the register mean. ``aclk`` is balan
 macro.
 
 ``rst_n`` and ``aresetn`` are asserted asynchronously and released through a two-flop synchroniser in
-each domain, so the SoC may release them at any time. A copy accepts nothing on a port while the logic
-behind it is in reset.
+each domain, so the SoC may release them at any time. The AXI4-Lite valid and ready outputs fall with
+``aresetn`` without a clock, and the ready outputs are 0 from the first aclk edge after the fall of
+``rst_n`` (interface, section Resets at the ports). The block's constraints declare the path from
+``aresetn`` to those five outputs false, and the SoC's constraints should do the same.
 
 
 Insertion and port budgets

@@ -338,8 +338,9 @@ changes it.
 
 Pass-through. The east port registers load the west port registers at every clk edge. A value on a west pin
 at edge W therefore appears on the east pin after edge W + 1 and stays there until edge W + 2, for all 25
-signals, valid or not. While the clk logic is in reset, ``east_valid`` is 0 and the other east pins keep
-following the west pins.
+signals, valid or not. In a clk reset, ``east_valid`` is 0 from the first clk edge of the reset, and the other
+east pins keep following the west pins. Until that edge the east pins carry the sample captured before
+the reset, with its valid, and the neighbour should take it.
 
 
 Result stream
@@ -364,7 +365,8 @@ AXI4-Lite
 
 The slave uses an 8-bit byte address and 32-bit data. Address bits [1:0] are ignored. The write address and
 write data channels each have a one-entry holding register. ``axi_awready`` is 1 while the address holder
-is empty and ``axi_wready`` while the data holder is empty, both from registers. Address and data may come
+is empty, ``axi_wready`` while the data holder is empty, and ``axi_arready`` while the read address holder
+is empty, all from registers. Address and data may come
 in either order or together.
 
 A write is performed at the aclk edge that raises ``axi_bvalid``. That happens at the first edge at which
@@ -492,7 +494,8 @@ Addresses 0x14 to 0x3C and 0x80 to 0xFC are unmapped.
   OVERRUN. Writing 0 has no effect. The clear is applied at the clk edge after E.
 - PASS_BUSY is 1 while a pass runs or is pending (``half_busy`` of either half). It falls when the pass
   issues its last read to the banks, not when its last result leaves the block, so results of that pass
-  can still be waiting for the north port when it reads 0. IN_FRAME is 1 while a stored frame is being
+  can still be waiting for the north port when it reads 0. It rises at edge W + 11 of the frame's last
+  sample (W + 12 at ``LAGS`` = 64). IN_FRAME is 1 while a stored frame is being
   received.
 - OVERRUN_DROPS and FRAMING_DROPS count the frames discarded for each reason and saturate at 0xFFFF.
 - FRAMING, OVERRUN and the counters change at edge W + 2 of the sample that causes the change, and
@@ -532,9 +535,15 @@ Resets at the ports
 ===================
 
 The clk logic is in reset from the fall of ``rst_n`` until ``clk_rst_n`` rises at the second clk edge after
-``rst_n`` is released. The first sample captured after a clk reset is the one at the third clk edge after
-the release, and it is sample 0 of the new count. The aclk logic is in reset from the fall of ``aresetn``
-until ``aclk_rst_n`` rises at the second aclk edge after the release.
+``rst_n`` is released, which we call edge R. The first sample captured after a clk reset is the one at the
+third clk edge after the release, and it is sample 0 of the new count. ``aclk_rst_n`` falls with
+``aresetn`` and rises at the second aclk edge after the release, edge Ra.
+
+The block registers both synchronised resets at every clk edge. The AXI4-Lite slave, the commit and the
+status clears act only on these registers, so that every register behind them takes one outcome at an
+edge. We call the first clk edge after the fall of ``rst_n`` edge C and the first clk edge after the fall
+of ``aresetn`` edge Ca. A fall closer to an edge than a register's setup time is seen at that edge or at
+the next.
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +555,29 @@ until ``aclk_rst_n`` rises at the second aclk edge after the release.
      - samples are not captured
      - unaffected
    * - east stream
-     - ``east_valid`` 0
+     - ``east_valid`` 0 from the first clk edge of the reset
      - unaffected
    * - north stream
      - ``north_valid`` 0 and ``north_index`` 0 from the first clk edge of the reset, ``north_ready`` ignored
      - unaffected
    * - AXI4-Lite
-     - ready outputs 0, held requests kept, a raised ``axi_bvalid`` or ``axi_rvalid`` holds until taken
-     - ready outputs 0, holders emptied, ``axi_bvalid`` and ``axi_rvalid`` 0
+     - ready outputs 0 from the first aclk edge after the fall of ``rst_n``, no access performed after edge
+       C, held requests kept, a raised ``axi_bvalid`` or ``axi_rvalid`` holds until taken
+     - ready outputs, ``axi_bvalid`` and ``axi_rvalid`` 0 from the fall of ``aresetn``, holders emptied
 
-The AXI side sees the clk reset through a register in the aclk domain. An access can therefore still be
-performed at the first aclk edge after ``rst_n`` falls. Such a read returns the values from before the
-reset, and a commit or status clear that such a write carries is dropped. The ready outputs rise no later
-than the fourth aclk edge after the later of the two releases, and a request presented in the first cycle
-after a reset is accepted and performed as usual. A held request is performed after the reset ends.
+In a clk reset, the ready outputs are registers, so a request presented for the first aclk edge after the
+fall of ``rst_n`` is still accepted there. It is held and performed after the reset. An access is performed
+at an aclk edge E only if E is not later than C, that is at E = C when ``rst_n`` falls in the last clk
+period before E. Such an access keeps its effect. A read returns the values just before C, a commit that a
+write carries stays armed through the reset and is taken by the first stored frame after it, and a STATUS
+clear meets the reset, which leaves STATUS and the DROPS counters at 0. The ready outputs rise at the first
+aclk edge after R. A request held through the reset is performed at R + 2 when R is an aclk edge and at
+R + 3 otherwise.
+
+In an aclk reset, the aclk registers reset at the aclk edges after Ca up to Ra. A request held at Ca can
+still be performed there when Ca is an aclk edge. Its response is never shown, and a commit or clear that it
+carries is dropped. The ready outputs rise at Ra + 2, and a request presented in the first cycle after
+they rise is accepted and performed as usual.
 
 
 Where requests meet
@@ -608,14 +626,18 @@ Where requests meet
    * - frame strobe while its half is still being read
      - the frame is discarded by overrun and the running pass is unaffected
    * - AXI requests during a reset of either domain
-     - not accepted, the ready outputs are 0
+     - not accepted once the ready outputs are 0 (section Resets at the ports)
    * - request held when a clk reset starts
      - kept and performed after the reset ends
    * - request held when an aclk reset starts
      - dropped with the holders, no response is given
    * - commit write during a clk reset alone
-     - performed after the reset ends, and taken by the first stored frame with strobe W ≥ E
-   * - commit armed when either reset starts
+     - performed at C or after the reset ends, and taken by the first stored frame after the reset
+   * - commit armed at C of a clk reset, performed before C
      - dropped, COMMIT reads 0 afterwards
+   * - commit armed at Ca of an aclk reset, or performed at Ca
+     - dropped unless a frame with W + 1 ≤ Ca has taken it, COMMIT reads 0 afterwards
+   * - STATUS clear performed at C, or at Ca of an aclk reset
+     - dropped, after a clk reset STATUS and DROPS read 0
    * - frame strobe on the first sample captured after a clk reset
      - stored in half 0 with the default snapshot, or with the registers if a commit is armed by then

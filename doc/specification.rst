@@ -148,8 +148,8 @@ Stream
 
 Every clk cycle the west port registers capture all 25 west signals, and the east port registers capture
 the west port registers. Each east signal therefore equals its west signal two cycles earlier, whether the
-sample is valid or not, in or out of a frame. The only exception is ``east_valid``, which is held at 0
-while the clk logic is in reset. We call the clk edge that loads a sample into the west port registers its
+sample is valid or not, in or out of a frame. The only exception is ``east_valid``, which is 0 from the
+first clk edge of a clk reset until the reset ends. We call the clk edge that loads a sample into the west port registers its
 edge W.
 
 A valid sample carries 10-bit signed I and Q, a chip and two strobes. ``west_seg`` marks the first valid
@@ -494,8 +494,9 @@ Pass length
 
 Take back-to-back frames with ``north_ready`` high. Frame N is stored in half h and its strobe has edge
 W0, so its last sample has edge W0 + 8,191. The segment closes through the lag array and the dump
-register, and ``frame_done`` is raised with the last dump write of the segment. The pass starts two cycles
-later without waiting, because the pass of frame N - 1 ended long before. While it runs, frame N + 1 dumps
+register, and ``frame_done`` is raised with the last dump write of the segment. The pass starts two cycles later
+(W0 + 8,203 at 48 lags, W0 + 8,204 at 64) and issues its first read at the next edge. It does not wait,
+because the pass of frame N - 1 ended long before. While it runs, frame N + 1 dumps
 once every 256 cycles, and the queue does not stall it.
 
 The pass must end before the strobe of the frame after next. The next frame that can be stored in half h
@@ -554,7 +555,8 @@ North stall
 
 The queue lets ``north_ready`` stay low for a while without losing a frame. We take back-to-back frames,
 with ``north_ready`` high long enough before the stall for the queue to have drained, and hold it low from
-the edge at which the pass of frame N starts. No result leaves, and the passes go on issuing groups while
+the edge at which the pass of frame N starts, that is, ``north_ready`` is 0 at the L edges from the pass
+start on (W0 + 8,203 at 48 lags, W0 + 8,204 at 64). No result leaves, and the passes go on issuing groups while
 they have credit. The credit is 258 groups, the 256 entries of the macros and the two entries that the
 drain has already read into its word registers. A pass has 16 × GROUPS groups, 128 at 48 and 192 at 64.
 
@@ -657,9 +659,16 @@ set that the discarded frame took.
 
 A clk reset loads both snapshots with the register defaults (offset 0, rates 0, steps 0) and sets ``last``
 to 0. The first frame after power-up, or after a clk reset alone, uses the defaults unless a commit has been
-performed since. An aclk reset alone does not touch the snapshots. While either synchronised reset is
-asserted, ``ack_toggle`` follows ``req_toggle``, so a commit armed when a reset starts is dropped and a
-reset never creates one.
+performed since. An aclk reset alone does not touch the snapshots.
+
+The commit logic sees each reset through a clk register of its own, ``clk_reset_seen`` and
+``aclk_reset_seen``, which are set at the first clk edge after the fall of ``rst_n`` (edge C) and of
+``aresetn`` (edge Ca). A strobe takes an armed commit at its edge W + 1 only while neither register is
+set. At C + 1, ``ack_toggle`` takes ``req_toggle`` as it was before C, so a commit armed before a clk reset
+is dropped, and one performed at C stays armed through the reset. From Ca + 1 until the end of an aclk
+reset, ``ack_toggle`` follows ``req_toggle``. The aclk registers reset only at aclk edges after Ca, so the
+request toggle that the aclk reset returns to 0 never reads as a commit, and a commit armed when an aclk
+reset is seen is dropped.
 
 Status
 ------
@@ -668,8 +677,9 @@ FRAMING and OVERRUN are sticky, and DROPS counts each kind of discard in 16 bits
 Writing 1 to a status bit clears the bit and its counter. The clear is sent to the clk domain as a toggle and
 applied at the clk edge that follows the write. An event and a clear at the same clk edge leave the bit set
 and the counter at 1 (the clear is applied first, then the event). The bits and counters record an event at
-edge W + 2 of the sample that causes it. A reset of either domain never produces a clear, and a clear that
-meets a reset is dropped.
+edge W + 2 of the sample that causes it. A clear is not applied at an edge at which ``clk_reset_seen`` or
+``aclk_reset_seen`` is set, so a reset of either domain never produces one, and a clear performed at C or
+Ca is dropped.
 
 
 Resets
@@ -678,9 +688,10 @@ Resets
 Each domain has its own reset input, synchroniser and reset state. ``rwc_reset_sync`` asserts asynchronously
 and releases through two flops, so ``clk_rst_n`` rises at the second clk edge after ``rst_n`` is released,
 and ``aclk_rst_n`` at the second aclk edge after ``aresetn``. Every other register uses the synchronised
-reset synchronously, because ASAP7 scan flops have no asynchronous reset. Datapath registers qualified by a
-valid have no reset, except ``north_index``, which is reset to 0 so that the port never shows an unknown or
-stale index. The reset of ``north_valid``, ``north_index`` and the valid flag of the skid register takes
+reset synchronously, because ASAP7 scan flops have no asynchronous reset. The aclk registers reset on
+``aclk_reset_seen``, and the AXI4-Lite slave performs no access while ``clk_reset_seen`` is set (section
+Snapshots). Datapath registers qualified by a valid have no reset, except ``north_index``, which is reset
+to 0 so that the port never shows an unknown or stale index. The reset of ``north_valid``, ``north_index`` and the valid flag of the skid register takes
 priority over the load enable that ``north_ready`` drives. A result that waits on the north port when a clk
 reset starts is therefore dropped at the first edge of the reset, even with ``north_ready`` low. Every clock
 gate is open while its domain's reset is asserted, so the synchronous resets take effect behind it.
@@ -719,8 +730,10 @@ gate is open while its domain's reset is asserted, so the synchronous resets tak
      - an armed commit is dropped
      - an armed commit is dropped
    * - AXI channels
-     - ready low until the reset ends, held requests kept and performed afterwards
-     - holders emptied, responses dropped, ready low until both resets have ended
+     - ready low from the first aclk edge of the reset until it ends, held requests kept and performed
+       afterwards
+     - valids and readies low from the fall of ``aresetn``, holders emptied, responses dropped, ready low
+       until both resets have ended
 
 After an aclk reset alone the clk side runs on. Frames are stored and processed with the snapshots they
 already have, and a stored frame without a new commit copies snapshot[last], not the cleared registers.
