@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks FORCE \
+.PHONY: all synth floorplan gplace place cts route final test early check-floorplan own-checks reset-entry FORCE \
 	signoff signoff-grade signoff-block signoff-pair final-checks pair-test feed-points
 all: final
 
@@ -124,6 +124,10 @@ check-floorplan: $(STAMPS)/gplace.done
 	$(floorplan_case_env) tests/cases/floorplan/run.sh $(RESULTS)/3_3_place_gp.odb
 
 # Own checks of the targets that sign-off does not measure, each followed by its bad input.
+# Directed tests of accesses, commits and clears at the start of a reset, on the RTL.
+reset-entry:
+	tests/reset/run_reset_entry.sh
+
 own-checks: $(STAMPS)/synth.done
 	DESIGN=$(DESIGN) WORK=$(WORK_HOME)/reset_xcheck tools/reset_xcheck.sh
 	DESIGN=$(DESIGN) WORK=$(WORK_HOME)/reset_xcheck_case tests/cases/reset_xcheck/run.sh

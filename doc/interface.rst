@@ -5,10 +5,11 @@ TOWER-RWC interface
 TOWER-RWC has three data interfaces. The sample stream enters at the west edge and leaves at the east edge,
 the results leave north on a valid/ready stream, and the configuration is written over AXI4-Lite at the south
 edge, where the clocks, resets and scan ports also enter. Every input of these three interfaces is captured by
-a port register next to its pin, and every output is driven straight from a port register. There are two
+a port register next to its pin, and every output is driven straight from a port register. There are three
 exceptions. ``north_ready`` drives the load enable of the north output register and the clear of the skid
-register's valid flag directly, and the AXI4-Lite valid and ready inputs reach the holding and response
-registers through their handshake logic.
+register's valid flag directly, the AXI4-Lite valid and ready inputs reach the holding and response
+registers through their handshake logic, and the AXI4-Lite valid and ready outputs pass one AND gate that
+forces them to 0 in a reset (section Resets at the ports).
 
 The function behind the ports, the number formats and the schedule are given in the TOWER-RWC
 specification. Figures here are for ``LAGS`` = 48, the default of the top module, unless a formula is

@@ -345,6 +345,11 @@ test-l64) on the RTL, testbench and vectors described here. All five checks pass
 The three branches that no run reaches are the same at both grades: the negative saturation of the 16-bit
 I and Q results in ``rwc_lane.sv`` and the scan-mode path of the reset synchroniser.
 
+The table is of the RTL before the reset entry mend. On the mended RTL (commit e25c2e7) the draw changes:
+run test-e25c2e7 caught 30 of 30 and 19 of 20 control mutants of ``tower_rwc`` (control mutant 110
+survives), and the grade's sign-off in run rc-e25c2e7 caught 28 of 30 and 17 of 20. Lines and branches are
+unchanged at both grades.
+
 Four mutants survive at 64, one of the 30 and three of the 20 control mutants. Each is kept as a weakness
 of the runs. The reasons below were found by reasoning and are not proved.
 
@@ -434,6 +439,43 @@ commit between the two strobes in ``pair_stream``. Icarus builds the bench but h
 ``pair_stream`` after 11 minutes, so no Icarus result is claimed.
 
 
+Reset entry
+===========
+
+The vector bench steps resets at clk edges, so the start of a reset between edges has a directed
+testbench of its own, ``tests/reset/reset_entry_tb.sv``, run with ``make reset-entry`` (Icarus, about 1 s,
+also in CI). Each test moves one reset to a given picosecond and checks the outcome that the interface,
+section Resets at the ports, and the specification, sections Snapshots and Status, state. The snapshot
+is read from ``u_config.snap_offset`` and the top's ``snap_rate`` and ``snap_step``, because no port shows
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Input
+     - Checked
+   * - ``commit_at_clk_reset``
+     - OFFSET and HYP[5] written, a commit held in both holders from aclk edge E - 2, ``rst_n`` falling
+       250 ps after clk edge E - 1 (C = E)
+     - OKAY at E, ready outputs 0 from E to R and rising at the first aclk edge after R, COMMIT 1 after
+       the reset, the first frame's snapshot holding the written set, COMMIT 0 after its strobe
+   * - ``valid_at_aclk_reset``
+     - a write and a read response waiting, ``aresetn`` falling 250 ps after aclk edge A
+     - valids and readies 0 from 1 ps after the fall, through the reset, readies rising at Ra + 2, no
+       response afterwards, OFFSET 0
+   * - ``aclk_reset_at_strobe``
+     - a commit armed, ``aresetn`` falling 300 ps after a strobe's edge W; a FRAMING discard, then a STATUS
+       clear performed at W with ``aresetn`` falling 300 ps later
+     - the frame takes the commit at W + 1 and keeps it through the reset, COMMIT and OFFSET 0 after it;
+       FRAMING and FRAMING_DROPS 0 after the clear
+
+On the block before the mend (``rtl/rwc_axi_regs.sv``, ``rtl/rwc_config.sv`` and ``rtl/tower_rwc.sv`` of
+06c85ea, given with ``RTL_DIR``) all three tests fail: COMMIT reads 0 after the clk reset and the frame
+runs on offset 0, both valids and the readies stay 1 until A + 2, and the frame at the aclk reset copies
+the previous snapshot while the clear is dropped. On the mended block all three pass.
+
+
 Rerunning
 =========
 
@@ -460,8 +502,11 @@ Not covered
   the status events (W + 2), of ``frame_done`` and of the release of a half at the end of a pass are not
   checked, except that a status clear at E = W + 1 must meet the event of the sample at W. Mutant 96 at 64
   survives for this reason.
-- An access performed at the first aclk edge after ``rst_n`` falls, and a status clear that meets a reset,
+- The reset entry tests put the strobe of ``aclk_reset_at_strobe`` on an aclk edge. A strobe between aclk
+  edges, a status clear performed at C, and a reset that falls within a register's setup time of an edge
   are not exercised.
+- Control mutant 110 of ``tower_rwc`` survives on the mended RTL (run test-e25c2e7), the reset term of
+  lane 1's gate enable stuck at 0, for the reason given for mutant 90.
 - A framing discard and an overrun raised by one sample are not exercised. We found no sequence that
   reaches it, because the frame in progress holds the half that a new strobe would need.
 - ``LAGS`` of 52, 56 and 60 runs in the model only, because the testbench does not override ``LAGS`` and

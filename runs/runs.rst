@@ -451,3 +451,23 @@ standard cells and macros, without fill.
      - 0
      - 17,979
      - :doc:`18_grade_l64`
+   * - rc-e25c2e7 (tower_rwc)
+     - e25c2e7 on a clean clone (NUM_CORES=7, ROUTE_CORES=12)
+     - flow GDS; the closure ECO stopped on a crash of repair_setup, working on ``aresetn`` to five AXI4-Lite outputs (-19.5 ps on the flow's parasitics)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`19_reset_entry`
+   * - rc-e25c2e7 (tower_rwc_l64)
+     - e25c2e7 on a clean clone (NUM_CORES=7, ROUTE_CORES=12)
+     - ECO GDS and sign-off: FAIL on slack only, ``aresetn`` to ``axi_wready`` in shift (-19.0 ps); functional mode as listed
+     - +13.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 19,525
+     - :doc:`19_reset_entry`

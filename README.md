@@ -16,6 +16,28 @@ GDS is equal, and the one drawn from `rc-16dcf6f-3`'s database is equal to it by
 macros in the north corners, the lag array and code line in the south band, and the stream pins
 halfway up the south band on both edges.
 
+## Reset entry: RTL mended, layout open
+
+Since commit e25c2e7 the RTL differs from release 1.1's in how the block enters a reset of one domain
+(record [runs/19_reset_entry.rst](runs/19_reset_entry.rst)). Each synchronised reset reaches the
+AXI4-Lite slave and the commit and clear logic through one clk register, a commit performed at the clk
+edge that first sees a clk reset stays armed through it, and the AXI4-Lite valid and ready outputs fall
+with `aresetn`. The edges are stated in the interface, section Resets at the ports. `make test` passes
+at both grades, and `make reset-entry` runs three directed tests that fail on the RTL before the mend
+and pass on it.
+
+No level is signed off on the mended RTL. Its first layout, run `rc-e25c2e7` (a clean clone of e25c2e7,
+`make signoff`), stopped in `tower_rwc`'s ECO on a crash of the setup repair, and the 48-bin grade's
+block sign-off failed only on `aresetn` to the gated AXI4-Lite outputs in the shift mode (-19.0 ps at
+SS), a path the constraints now declare false (commit 6fb2291). Release 1.1 below, its database and its
+hand-off set are of the RTL before the mend. Open:
+
+- both grades and both pairs laid out from a commit with the false path, every level signed off again
+  (the release bars at `tower_rwc`), the own checks and the hand-off set;
+- on the grade in `rc-e25c2e7`, `aclk` insertion 354.8 ps against 350 and the flat pair's setup inside
+  the instances, -2.9 ps at SS;
+- control mutant 110 of `tower_rwc` (19 of 20 caught, against 14 required).
+
 ## The 48-bin grade (not released)
 
 `tower_rwc_l64` is `tower_rwc` at `LAGS` = 64 (48 bins, 768 results a frame), a second macro beside the
@@ -116,8 +138,9 @@ SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` on a fresh clone with an emp
 ran to GDS in 123 min, the closure ECO to its GDS in 64 more, and views, both levels' sign-off and
 every own check in 106 (the pair's sign-off beside them); 4 h 53 min in all more.
 
-**`tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (27 checks), and
-with `--release` SIGNOFF PASS (28 checks), on run `rc-16dcf6f-3`. Every own check passes on the same
+**Release 1.1's `tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (27
+checks), and with `--release` SIGNOFF PASS (28 checks), on run `rc-16dcf6f-3`. The RTL since e25c2e7 is
+not (section Reset entry above). Every own check passes on the same
 database. The block is laid out from the frozen RTL (commit 415c454) with the north port's skid
 register (commits 22a108b and 509fedb).
 
@@ -192,7 +215,8 @@ The test command is `make test`, which runs `signoff run signoff/tower_rwc.toml 
 lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48-bin grade). CI
 (`.ci/run`) runs it for both grades side by side, each beside its own chain of the flow through global
 placement, `signoff run --early` on the placed database, the pair's early check and bench,
-`tools/check_floorplan.tcl` and the own checks, and then the case of `tools/pair_views.py`. On a clean
+`tools/check_floorplan.tcl` and the own checks, and then `make reset-entry` and the case of
+`tools/pair_views.py`. On a clean
 clone of commit f58d0c7 with an empty HOME it passed in 898 s (15 min) at low priority, beside the clock
 tree and global routing of both grades on seven threads each (run `ci-f58d0c7`).
 
@@ -210,6 +234,7 @@ tree and global routing of both grades on seven threads each (run `ci-f58d0c7`).
 | `make signoff` | both grades side by side, each as `make signoff-grade`, with one detailed routing at a time on the machine (a lock in `/var/tmp`) |
 | `make signoff-grade DESIGN=...` | one grade's block and pair from a clean checkout to GDS, `signoff run` on each, and every own check, with each step's log in `build/signoff_logs/DESIGN` |
 | `make early`, `make check-floorplan`, `make own-checks`, `make final-checks` | CI's checks, and the own checks of the routed block |
+| `make reset-entry` | directed tests of accesses, commits and clears at the start of a reset, on the RTL (Icarus, in CI) |
 | `make hold-margin` | hold at FF in both modes on sign-off's netlist and parasitics: at least 5 ps into registers and 20 ps into SRAM inputs (`tools/hold_margin.tcl`; part of `make final-checks`) |
 | `make stage-digests` | SHA-256 of each stage's database and of the GDS without its dates, in `build/DESIGN/stage_digests.txt` (`tools/stage_digest.py`; the last step of `make signoff-grade`) |
 | `make feed-points` | regenerates `signoff/DESIGN_feed.toml` from the floorplan |
