@@ -371,9 +371,10 @@ is empty, all from registers. Address and data may come
 in either order or together.
 
 A write is performed at the aclk edge that raises ``axi_bvalid``. That happens at the first edge at which
-both holders are full, ``axi_bvalid`` is 0 and neither domain is in reset, and the holders are emptied at
-the same edge. A read is performed at the aclk edge that raises ``axi_rvalid``, at the first edge at which
-the read address holder is full, ``axi_rvalid`` is 0 and neither domain is in reset. A read returns the
+both holders are full, ``axi_bvalid`` is 0 and the slave sees neither domain in reset, and the holders are
+emptied at the same edge. A read is performed at the aclk edge that raises ``axi_rvalid``, at the first edge
+at which the read address holder is full, ``axi_rvalid`` is 0 and the slave sees neither domain in reset.
+Section Resets at the ports gives the edges at which the slave sees each reset. A read returns the
 values as they are just before its edge, so it does not see a write performed at the same edge. The
 registers of the clk domain (STATUS, DROPS and the commit state) are read directly across the synchronous
 path. ``axi_bvalid`` with ``axi_bresp``, and ``axi_rvalid`` with ``axi_rdata`` and ``axi_rresp``, hold until
@@ -512,8 +513,9 @@ A commit write performed at edge E is taken by the first stored frame whose stro
 frame's snapshot holds the registers as they are just before edge W + 1. Register writes performed at or
 before W are therefore in the snapshot, and writes performed after W are not. The commit stays armed through
 frames that are discarded by overrun. A frame that takes the commit and is then discarded by a framing
-error consumes it. What each stored frame copies without a commit is given in the specification, section
-Snapshots.
+error consumes it. A strobe takes an armed commit at W + 1 only if neither reset has been seen before that
+edge, that is W + 1 ≤ C and W + 1 ≤ Ca (section Resets at the ports). What each stored frame copies
+without a commit is given in the specification, section Snapshots.
 
 .. list-table::
    :header-rows: 1
