@@ -53,7 +53,17 @@ The ECO of ``tower_rwc`` worked on the same five outputs, since the flow's const
 free. The path has no
 timing requirement, since the master is in the same reset and does not sample the outputs until after the
 release, so the block and pair constraints now declare it false. ``signoff run --only slack`` on the
-grade's routed database with those constraints passed 42 of 42 items.
+grade's routed database with those constraints passed 42 of 42 items, and a whole ``signoff run
+signoff/tower_rwc_l64.toml`` on it passed 27 checks and failed only ``record``, whose rows were written by
+the first run (setup slack recorded as -19.0 ps, now +13.0 ps, and one exception more)::
+
+   SIGNOFF FAIL tower_rwc_l64 (not signed off): 27 passed; failed: record; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+The closure ECO of ``tower_rwc``, run again on the same flow database with the exception added to its
+constraints, needed no setup repair and placed 204 hold buffers. Its routing round had not finished when
+this record was written. Neither database was built from a commit that holds the exception, so neither
+counts as a sign-off of the mended RTL.
 
 .. list-table::
    :header-rows: 1

@@ -471,3 +471,13 @@ standard cells and macros, without fill.
      - 0
      - 19,525
      - :doc:`19_reset_entry`
+   * - ci-c8cf14d
+     - c8cf14d on a clean clone, empty HOME
+     - CI (.ci/run) of both grades with the reset entry tests: passed in 1,230 s beside a sign-off run and an ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`19_reset_entry`

@@ -29,7 +29,9 @@ and pass on it.
 No level is signed off on the mended RTL. Its first layout, run `rc-e25c2e7` (a clean clone of e25c2e7,
 `make signoff`), stopped in `tower_rwc`'s ECO on a crash of the setup repair, and the 48-bin grade's
 block sign-off failed only on `aresetn` to the gated AXI4-Lite outputs in the shift mode (-19.0 ps at
-SS), a path the constraints now declare false (commit 6fb2291). Release 1.1 below, its database and its
+SS), a path the constraints now declare false (commit 6fb2291). With that exception, `signoff run` on the
+grade's database of that run passes every check but `record`, whose rows the first run wrote; the
+database was built before the exception. Release 1.1 below, its database and its
 hand-off set are of the RTL before the mend. Open:
 
 - both grades and both pairs laid out from a commit with the false path, every level signed off again
@@ -216,9 +218,8 @@ lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48
 (`.ci/run`) runs it for both grades side by side, each beside its own chain of the flow through global
 placement, `signoff run --early` on the placed database, the pair's early check and bench,
 `tools/check_floorplan.tcl` and the own checks, and then `make reset-entry` and the case of
-`tools/pair_views.py`. On a clean
-clone of commit f58d0c7 with an empty HOME it passed in 898 s (15 min) at low priority, beside the clock
-tree and global routing of both grades on seven threads each (run `ci-f58d0c7`).
+`tools/pair_views.py`. On a clean clone of commit c8cf14d with an empty HOME it passed in 1,230 s
+(21 min), beside a sign-off run and a closure ECO on the same machine (run `ci-c8cf14d`).
 
 | Command | Does |
 |---|---|
