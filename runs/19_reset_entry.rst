@@ -99,6 +99,12 @@ counts as a sign-off of the mended RTL.
      - 29 of 30, 17 of 20
      - 28 of 30, 17 of 20
 
+.. image:: rc_e25c2e7_l64.png
+   :alt: routed tower_rwc_l64 of run rc-e25c2e7 after the ECO
+
+The grade's routed block after the ECO (``tools/layout_picture.tcl``) keeps the floorplan of
+l64-first-pass.
+
 Flat pair timing of the grade missed setup inside the instances by 2.9 ps at SS, and the pair's sign-off
 failed on ``levels``, since the block's run had failed.
 
