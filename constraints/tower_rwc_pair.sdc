@@ -35,9 +35,9 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n aresetn}]
 # The synchronisers release the resets on a clock edge, so the pins carry no hold or removal check.
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
-# aresetn clears the AXI4-Lite valid and ready outputs at once. The master is in the same reset and
-# does not sample them until after the release, so this path has no timing requirement.
-set_false_path -from [get_ports aresetn] -to [get_ports {axi_awready* axi_wready* axi_arready* axi_bvalid* axi_rvalid*}]
+# aresetn clears the AXI4-Lite valid and ready outputs of each instance at once. The block's
+# constraints declare that path false, so its timing views carry no arc from aresetn to those
+# outputs, and the pair needs no exception of its own.
 
 # PORT BUDGETS
 # The pair has no register of its own, so the budgets count from the clock edge at its clock
