@@ -72,8 +72,8 @@ The closure ECO repairs hold on the ``clk`` to ``aclk`` crossings with 30 ps of 
 than sign-off counts, because the two clocks reach each copy through different SoC branches. In run
 ``pair-clock-eco``, before that margin, the pair's own clock buffers clocked the ``aclk`` registers
 17.9 ps and the ``clk`` registers 7.8 ps later than the block's port model, which left a crossing +0.2 ps
-of hold at FF. In run ``rc-16dcf6f-3`` (release 1.1) the worst hold inside the pair at FF is +12.3 ps,
-against +11.7 ps in the block alone. The SoC must
+of hold at FF. In run ``rc-ad6137a`` (release 1.2) the worst hold inside the pair at FF is +11.0 ps,
+the same as in the block alone. The SoC must
 still bring ``aclk`` to each copy's pin no later than ``clk``, with the same slew as ``clk``.
 
 The flow since release 1.0 builds hold margin at FF into the macro: at least 5 ps between registers and
@@ -82,8 +82,8 @@ sign-off's netlist and FF parasitics in both modes. The block of release 1.0 pre
 only, so its hold values at FF are an estimate. The closure ECO repairs registers with 15 ps of margin
 and the SRAM inputs to 30 ps (15 ps more hold uncertainty at their clock pins), so that routing the ECO
 may cost up to 10 ps without either floor being missed; the flow's own hold repair uses the same
-margin and guard band, so that the ECO mends only what routing costs. On the block of release 1.1
-(run ``rc-16dcf6f-3``) routing and sign-off's extraction left +11.7 ps between registers and +22.0 ps
+margin and guard band, so that the ECO mends only what routing costs. On the block of release 1.2
+(run ``rc-ad6137a``) routing and sign-off's extraction left +11.0 ps between registers and +26.5 ps
 into the SRAM inputs at FF. The same guard band is stated in the comments of ``constraints/tower_rwc.sdc``.
 
 Inside the macro, the west and east port registers hang on one branch that splits at the centre of the
@@ -95,14 +95,15 @@ macro.
 each domain, so the SoC may release them at any time. The AXI4-Lite valid and ready outputs fall with
 ``aresetn`` without a clock, and the ready outputs are 0 from the first aclk edge after the fall of
 ``rst_n`` (interface, section Resets at the ports). The block's constraints declare the path from
-``aresetn`` to those five outputs false, and the SoC's constraints should do the same.
+``aresetn`` to those five outputs false, so the timing views carry no arc for it. A top timed flat on
+the block's netlist should declare it false as well.
 
 
 Insertion and port budgets
 ==========================
 
 Sign-off measures the mean clock arrival of each domain's registers on the routed macro (run
-``rc-16dcf6f-3``, in ps, to 1 ps). The SoC balances its tree so that its own registers arrive with these means.
+``rc-ad6137a``, in ps, to 1 ps). The SoC balances its tree so that its own registers arrive with these means.
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +113,13 @@ Sign-off measures the mean clock arrival of each domain's registers on the route
      - ``aclk`` mean
    * - SS
      - 295
-     - 313
+     - 332
    * - TT
-     - 229
-     - 243
+     - 230
+     - 257
    * - FF
-     - 193
-     - 204
+     - 195
+     - 216
 
 Every port budget counts from the mean arrival of its domain (``-reference_pin`` in the hand-off SDC) and
 leaves the rest of the period outside the macro:
@@ -148,7 +149,7 @@ leaves the rest of the period outside the macro:
      - 0
 
 The stream budget assumes that the neighbour is another copy, which keeps its own side of the seam
-under 350 ps. The west and east port registers arrive within 5.3 ps of each other at SS (run ``rc-16dcf6f-3``), and no west register
+under 350 ps. The west and east port registers arrive within 3.5 ps of each other at SS (run ``rc-ad6137a``), and no west register
 arrives after its east partner, so the seam does not depend on the row position.
 
 
@@ -258,10 +259,10 @@ VDD and VSS straps on M7, M8 and M9 and the V7 and V8 cuts with the kit's resist
 at the supply, and draws each instance's power at the 276 crossings a net that the block is signed off
 with.
 
-The macro draws 73.3 mW on the bench's workload at TT (sign-off's power check, run ``rc-16dcf6f-3``), which
+The macro draws 73.2 mW on the bench's workload at TT (sign-off's power check, run ``rc-ad6137a``), which
 counts 5 mW for each of its four 256x128 SRAMs and 3 mW for each of its two 256x64 SRAMs, as the
-specification states. Its own static drop is 0.88% (6.1 mV) of the 1.5% share, and the pair's grid
-down to M7 reads 0.130% of the 0.5% share (run ``rc-16dcf6f-3``).
+specification states. Its own static drop is 0.77% (5.4 mV) of the 1.5% share, and the pair's grid
+down to M7 reads 0.129% of the 0.5% share (run ``rc-ad6137a``).
 
 
 Views
@@ -358,7 +359,7 @@ because the fakeram Liberty is a typical view only. ``tests/cases/views/run.sh``
 (a setup value and an early clock-to-output 20 ps off, and a constant taken off ``axi_bresp[0]``) and
 requires the check to fail on exactly those three items, and to fail without a SPEF.
 
-On the database of run ``rc-16dcf6f-3`` (release 1.1) the check gave, in ps, view minus routed macro:
+On the database of run ``rc-ad6137a`` (release 1.2) the check gave, in ps, view minus routed macro:
 
 .. list-table::
    :header-rows: 1
@@ -371,22 +372,23 @@ On the database of run ``rc-16dcf6f-3`` (release 1.1) the check gave, in ps, vie
    * - SS
      - 0.0
      - 0.0
-     - -2.1
-     - -2.1
+     - -1.7
+     - -1.7
    * - TT
      - 0.0
      - 0.0
-     - -1.7
-     - -1.7
+     - -1.4
+     - -1.4
    * - FF
      - 0.0
      - 0.0
-     - -1.5
-     - -1.5
+     - -1.2
+     - -1.2
 
 Each corner compares 1,104 arcs, 162 setup, 160 hold and 230 clock-to-output arcs in each of its two
-models. The worst clock-to-output is ``north_index[0]`` rising at every corner, where both models read
-a few ps below the routed arrival (``axi_rdata[29]`` in run ``eco-signoff``, up to 3.4 ps). Setup and
+models. The worst clock-to-output is ``north_i[5]`` rising at every corner, where both models read
+a few ps below the routed arrival (``north_index[0]`` in run ``rc-16dcf6f-3``, up to 2.1 ps, and
+``axi_rdata[29]`` in run ``eco-signoff``, up to 3.4 ps). Setup and
 hold agree within 0.1 ps, because the model and the check time the same paths with the same derates. No
 port path of the macro passes an SRAM, so none of these figures rests on the typical SRAM view. The only part of that view that the models see is the capacitance of the SRAMs' clock pins,
 which loads the clock tree at every corner.
@@ -432,34 +434,38 @@ its pin, so every stream port has a buffer and a wire of its own. Nothing lies b
 ``make pair-timing`` times the pair flat at SS and FF, with both instances' routed netlists and
 parasitics. It is the check of the boundary: the east register of ``u_rwc0`` feeds the west register of
 ``u_rwc1`` within one period, and hold across the seam relies on each block repairing its west inputs
-for a neighbour that launches at the same clock edge with no external delay. In run ``rc-16dcf6f-3``
-the seam has +552.4 ps of setup slack at SS and +65.1 ps of hold slack at FF. Inside the instances the
-worst setup slack is +14.4 ps at SS and the worst hold slack +12.3 ps at FF.
+for a neighbour that launches at the same clock edge with no external delay. In run ``rc-ad6137a``
+the seam has +592.1 ps of setup slack at SS and +64.4 ps of hold slack at FF. Inside the instances the
+worst setup slack is +4.8 ps at SS and the worst hold slack +11.0 ps at FF.
 
 ``make pair-views`` times the pair once more with each instance as its late and early models and
-compares the seam's worst slack with the flat figures. In run ``rc-16dcf6f-3`` the views read 7.7 ps less setup and 5.2 ps more hold at SS, and 8.5 ps less setup and 4.7 ps more hold at FF, within the
+compares the seam's worst slack with the flat figures. In run ``rc-ad6137a`` the views read 7.0 ps less setup and 5.0 ps more hold at SS, and 8.1 ps less setup and 4.6 ps more hold at FF, within the
 10 ps that the views are held to. A top that times its copies on the views therefore sees the seam within
 10 ps of flat timing.
 
 Sign-off of the pair reads the block through its views, one model a corner, which is the late one. Its
 port budgets then count from the pair's clock ports rather than from the mean of the instances'
-registers, which the views do not show. Output setup there reads -313.3 ps and input hold -233.7 ps at
-SS (run ``rc-16dcf6f-3``), and the flat timing is the check that counts.
+registers, which the views do not show. Output setup there reads -275.1 ps and input hold -260.4 ps at
+SS (run ``rc-ad6137a``), and the flat timing is the check that counts.
 
 
 Open items
 ==========
 
 - Sign-off of the pair ends OPEN on two 'tool:' rows of ``signoff/pending``, port slack (output setup
-  -313.3 ps, input hold -233.7 ps at SS) and IR drop (4.35%), in run ``rc-16dcf6f-3``. ``make
+  -275.1 ps, input hold -260.4 ps at SS) and IR drop (4.36%), in run ``rc-ad6137a``. ``make
   pair-timing``, ``make pair-views`` and ``make pair-grid-ir`` stand in and pass.
 - The SRAM Liberty is a typical view only, so paths through an SRAM at SS and FF are estimates; hold
   into the SRAM inputs carries the 20 ps guard band above for it.
-- ``tower_rwc_l64`` and ``tower_rwc_l64_pair`` have been laid out once and are not signed off. Their open
-  items (``clk`` skew 82.1 ps, hold +2.2 ps between registers at FF, the seam on the views against flat
-  timing) are in runs/18_grade_l64.rst, and the pair's two sign-off items stand in ``signoff/pending``
-  until the grade is released.
-- Release 1.1 (commit 16dcf6f, run ``rc-16dcf6f-3``) replaces release 1.0 (commit 45ad23c, run
+- ``tower_rwc_l64`` is not released. In run ``rc-ad6137a`` its block sign-off passes, but ``aclk``
+  insertion (353.7 ps against 350), the skew of both clocks together (82.7 ps against 80) and the seam
+  on the views against flat timing (up to 14.2 ps against 10) are missed (runs/20_release_1_2.rst), and
+  the pair's two sign-off items stand in ``signoff/pending`` until the grade is released.
+- Release 1.2 (commit ad6137a, run ``rc-ad6137a``) replaces release 1.1 in how the block enters a reset
+  of one domain (interface, section Resets at the ports). Its outline, pins, floorplan, port budgets and
+  views are of the same kind; its figures above are its own. The AXI4-Lite valid and ready outputs now
+  fall with ``aresetn`` without a clock.
+- Release 1.1 (commit 16dcf6f, run ``rc-16dcf6f-3``) replaced release 1.0 (commit 45ad23c, run
   ``release-1.0``), whose block had +7.1 ps of hold at FF into an SRAM data pin, under the guard band,
   and a clock pin slew of 57.6 ps at TT; release 1.1 has +22.0 ps and 39.1 ps. The outline, pins,
   floorplan and port budgets are those of release 1.0.

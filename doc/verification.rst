@@ -346,11 +346,13 @@ The three branches that no run reaches are the same at both grades: the negative
 I and Q results in ``rwc_lane.sv`` and the scan-mode path of the reset synchroniser.
 
 The table is of the RTL before the reset entry mend. On the mended RTL (commit e25c2e7) the draw changes:
-run test-e25c2e7 caught 30 of 30 and 19 of 20 control mutants of ``tower_rwc`` (control mutant 110
-survives), and the grade's sign-off in run rc-e25c2e7 caught 28 of 30 and 17 of 20. Lines and branches are
+run test-e25c2e7 and the sign-off of run rc-ad6137a caught 30 of 30 and 19 of 20 control mutants of
+``tower_rwc`` (control mutant 110 survives), and the grade's sign-off in runs rc-e25c2e7 and rc-ad6137a
+caught 28 of 30 and 17 of 20 (survivors 13, 28, 90, 96 and 105 in rc-ad6137a). Lines and branches are
 unchanged at both grades.
 
-Four mutants survive at 64, one of the 30 and three of the 20 control mutants. Each is kept as a weakness
+Four mutants survived at 64 in run l64-first-pass, one of the 30 and three of the 20 control mutants, and five
+in run rc-ad6137a, with mutant 28 of the 30. Each is kept as a weakness
 of the runs. The reasons below were found by reasoning and are not proved.
 
 .. list-table::
@@ -371,6 +373,10 @@ of the runs. The reasons below were found by reasoning and are not proved.
      - A reservation into an empty queue gives 511 in place of 255. The count is wrong only from the first
        group of a pass to the second group's reservation, which always comes before the first group
        drains, and that decrement corrects it.
+   * - 28
+     - ``write_go`` ignores a raised ``axi_bvalid`` (rc-ad6137a)
+     - The bench never presents a new write while a response waits, so a write is never performed
+       behind an unaccepted response (listed under what the runs leave out).
    * - 96
      - ``read_end`` also loads during dump stalls
      - A pass releases its half one cycle early. Only a frame strobe placed at that exact cycle would show
@@ -437,6 +443,22 @@ reverse order, with the two north vectors swapped, with the two ``north_ready`` 
 two ``axi_rdata`` slices swapped each failed at least one run. The reversed order is caught only by the
 commit between the two strobes in ``pair_stream``. Icarus builds the bench but had not finished
 ``pair_stream`` after 11 minutes, so no Icarus result is claimed.
+
+On the mended RTL the pair's draw (sign-off of run rc-ad6137a) catches 27 of 30 mutants and 18 of 20 in
+control logic. Its five survivors are kept as weaknesses of the pair's runs:
+
+- 15, a lane's clock gate enable stuck at 1, and 17, the scan-mode bypass of an aclk reset synchroniser
+  stuck off, are the kinds explained above (power only, scan mode only).
+- 21, one term of the code line's first pick stuck at 1 in ``u_rwc1``: which code tap it sets was not
+  traced, and no reason is given.
+- 106, ``clk_reset_prev`` stuck at 0 in the acknowledge of ``u_rwc0``: the acknowledge then follows the
+  request before each edge of a clk reset, which drops a commit performed at C. The pair's vectors step
+  resets at clk edges and perform no write at C. ``commit_at_clk_reset`` of ``make reset-entry`` fails
+  on a copy of the RTL with this mutant (COMMIT reads 0 after the reset), but that bench is not part of
+  sign-off's draw.
+- 108, ``w_strb[0]`` stuck at 0 in the OVERRUN clear of ``u_rwc0``: a STATUS write with byte 0 enabled
+  then leaves OVERRUN set. Which of the pair's runs should see it was not traced, and no reason is
+  given.
 
 
 Reset entry

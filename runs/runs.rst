@@ -481,3 +481,33 @@ standard cells and macros, without fill.
      - n/a
      - n/a
      - :doc:`19_reset_entry`
+   * - rc-ad6137a (tower_rwc)
+     - ad6137a on a clean clone (NUM_CORES=7, ROUTE_CORES=12), both grades in one make signoff
+     - ECO GDS in one routing round; block SIGNOFF PASS (27 checks), --release PASS (28 checks); every own check passes; hand-off set
+     - +38.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 17,902
+     - :doc:`20_release_1_2`
+   * - rc-ad6137a (tower_rwc_l64)
+     - ad6137a on a clean clone (NUM_CORES=7, ROUTE_CORES=12), beside tower_rwc
+     - ECO GDS in one routing round; block SIGNOFF PASS (27 checks); clock report misses aclk insertion (353.7 ps) and the skew of both clocks (82.7 ps)
+     - +50.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 19,511
+     - :doc:`20_release_1_2`
+   * - rc-ad6137a (pairs)
+     - 2598cf6 in the same clone, on the blocks of rc-ad6137a
+     - both pairs to GDS and sign-off: tower_rwc_pair OPEN on its two 'tool:' rows, tower_rwc_l64_pair OPEN on its two rows; flat timing and grid drop pass at both; the grade's seam on the views misses by up to 4.2 ps
+     - +4.8 (flat, inside)
+     - n/a
+     - +11.0 (flat, inside)
+     - 0
+     - 0
+     - n/a
+     - :doc:`20_release_1_2`

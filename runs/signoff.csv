@@ -1,43 +1,43 @@
 name,figure,value
 tower_rwc,bench_frame_cycles,8192
-tower_rwc,cell_area_um2,10851.6
+tower_rwc,cell_area_um2,10879.2
 tower_rwc,core_area_um2,30797.6
 tower_rwc,die_area_um2,31606.6
-tower_rwc,excepted_endpoints,5104
-tower_rwc,exceptions,6
-tower_rwc,hold_slack_ns,0.011736
+tower_rwc,excepted_endpoints,4339
+tower_rwc,exceptions,7
+tower_rwc,hold_slack_ns,0.010969
 tower_rwc,max_delays_ns,1
 tower_rwc,period_ns,1
-tower_rwc,power_mw,73.2748
-tower_rwc,setup_slack_ns,0.048187
-tower_rwc,synth_cells,74595
-tower_rwc,timed_endpoints,44304
-tower_rwc,wire_length_um,347042
+tower_rwc,power_mw,73.2236
+tower_rwc,setup_slack_ns,0.038197
+tower_rwc,synth_cells,74613
+tower_rwc,timed_endpoints,44320
+tower_rwc,wire_length_um,347651
 tower_rwc_l64,bench_frame_cycles,8192
-tower_rwc_l64,cell_area_um2,12310.9
+tower_rwc_l64,cell_area_um2,12488.9
 tower_rwc_l64,core_area_um2,33201.3
 tower_rwc_l64,die_area_um2,34040.2
-tower_rwc_l64,excepted_endpoints,5170
-tower_rwc_l64,exceptions,6
-tower_rwc_l64,hold_slack_ns,0.002238
+tower_rwc_l64,excepted_endpoints,4405
+tower_rwc_l64,exceptions,7
+tower_rwc_l64,hold_slack_ns,0.012487
 tower_rwc_l64,max_delays_ns,1
 tower_rwc_l64,period_ns,1
-tower_rwc_l64,power_mw,79.9083
-tower_rwc_l64,setup_slack_ns,0.044482
-tower_rwc_l64,synth_cells,83679
-tower_rwc_l64,timed_endpoints,49300
-tower_rwc_l64,wire_length_um,423455
+tower_rwc_l64,power_mw,80.1819
+tower_rwc_l64,setup_slack_ns,0.050677
+tower_rwc_l64,synth_cells,86100
+tower_rwc_l64,timed_endpoints,49316
+tower_rwc_l64,wire_length_um,430779
 tower_rwc_l64_pair,bench_frame_cycles,8192
 tower_rwc_l64_pair,cell_area_um2,33.534
 tower_rwc_l64_pair,core_area_um2,73287.2
 tower_rwc_l64_pair,die_area_um2,73574.6
 tower_rwc_l64_pair,excepted_endpoints,16
 tower_rwc_l64_pair,exceptions,6
-tower_rwc_l64_pair,hold_slack_ns,-0.255705
+tower_rwc_l64_pair,hold_slack_ns,-0.279
 tower_rwc_l64_pair,max_delays_ns,1
 tower_rwc_l64_pair,period_ns,1
-tower_rwc_l64_pair,power_mw,159.891
-tower_rwc_l64_pair,setup_slack_ns,-0.305025
+tower_rwc_l64_pair,power_mw,160.439
+tower_rwc_l64_pair,setup_slack_ns,-0.340477
 tower_rwc_l64_pair,synth_cells,0
 tower_rwc_l64_pair,timed_endpoints,738
 tower_rwc_l64_pair,wire_length_um,3673.16
@@ -47,11 +47,11 @@ tower_rwc_pair,core_area_um2,68222.3
 tower_rwc_pair,die_area_um2,68498.5
 tower_rwc_pair,excepted_endpoints,16
 tower_rwc_pair,exceptions,6
-tower_rwc_pair,hold_slack_ns,-0.233677
+tower_rwc_pair,hold_slack_ns,-0.260402
 tower_rwc_pair,max_delays_ns,1
 tower_rwc_pair,period_ns,1
-tower_rwc_pair,power_mw,146.617
-tower_rwc_pair,setup_slack_ns,-0.313309
+tower_rwc_pair,power_mw,146.515
+tower_rwc_pair,setup_slack_ns,-0.275145
 tower_rwc_pair,synth_cells,0
 tower_rwc_pair,timed_endpoints,738
 tower_rwc_pair,wire_length_um,3644.93

@@ -8,88 +8,88 @@ four 256x128 SRAM banks, and each frame is then read again for 16 velocity hypot
 and a Doppler rotation per segment. The 512 results of a frame leave north on a valid/ready stream
 through two 256x64 queue SRAMs. Offsets, shift rates and phase steps are written over AXI4-Lite.
 
-![Routed tower_rwc, release 1.1](runs/rc_4ce3fbc.png)
+![Routed tower_rwc, release 1.2](runs/rc_ad6137a.png)
 
-The routed block of release 1.1 (run `rc-16dcf6f-3`; the picture was drawn from run `rc-4ce3fbc`, whose
-GDS is equal, and the one drawn from `rc-16dcf6f-3`'s database is equal to it byte for byte). Die
-126.144 x 250.560 um: bank macros in the middle band with their pins facing the two channels, queue
-macros in the north corners, the lag array and code line in the south band, and the stream pins
-halfway up the south band on both edges.
+The routed block of release 1.2 (run `rc-ad6137a`). Die 126.144 x 250.560 um: bank macros in the middle
+band with their pins facing the two channels, queue macros in the north corners, the lag array and code
+line in the south band, and the stream pins halfway up the south band on both edges.
 
-## Reset entry: RTL mended, layout open
+## Release 1.2
 
-Since commit e25c2e7 the RTL differs from release 1.1's in how the block enters a reset of one domain
-(record [runs/19_reset_entry.rst](runs/19_reset_entry.rst)). Each synchronised reset reaches the
-AXI4-Lite slave and the commit and clear logic through one clk register, a commit performed at the clk
-edge that first sees a clk reset stays armed through it, and the AXI4-Lite valid and ready outputs fall
-with `aresetn`. The edges are stated in the interface, section Resets at the ports. `make test` passes
-at both grades, and `make reset-entry` runs three directed tests that fail on the RTL before the mend
-and pass on it.
+Release 1.2 is the block of commit ad6137a, laid out by run `rc-ad6137a`: a fresh clone with an empty
+`build/` ran `make signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12 SIGNOFF_CORES=6`, both
+grades side by side, through the flow, the closure ECO, the views and both blocks' sign-off in one pass
+(record [runs/20_release_1_2.rst](runs/20_release_1_2.rst)). Its RTL differs from release 1.1's only in
+how the block enters a reset of one domain (commit e25c2e7, record
+[runs/19_reset_entry.rst](runs/19_reset_entry.rst)): each synchronised reset reaches the AXI4-Lite slave
+and the commit and clear logic through one clk register, a commit performed at the clk edge that first
+sees a clk reset stays armed through it, and the AXI4-Lite valid and ready outputs fall with `aresetn`.
+The edges are stated in the interface, section Resets at the ports. `make reset-entry` runs three
+directed tests of it that fail on the RTL before the mend and pass on it.
 
-No level is signed off on the mended RTL. Its first layout, run `rc-e25c2e7` (a clean clone of e25c2e7,
-`make signoff`), stopped in `tower_rwc`'s ECO on a crash of the setup repair, and the 48-bin grade's
-block sign-off failed only on `aresetn` to the gated AXI4-Lite outputs in the shift mode (-19.0 ps at
-SS), a path the constraints now declare false (commit 6fb2291). With that exception, `signoff run` on the
-grade's database of that run passes every check but `record`, whose rows the first run wrote; the
-database was built before the exception. Release 1.1 below, its database and its
-hand-off set are of the RTL before the mend. Open:
-
-- both grades and both pairs laid out from a commit with the false path, every level signed off again
-  (the release bars at `tower_rwc`), the own checks and the hand-off set;
-- on the grade in `rc-e25c2e7`, `aclk` insertion 354.8 ps against 350 and the flat pair's setup inside
-  the instances, -2.9 ps at SS;
-- control mutant 110 of `tower_rwc` (19 of 20 caught, against 14 required).
+- `tower_rwc` is signed off: SIGNOFF PASS (27 checks), and SIGNOFF PASS with `--release` (28 checks), on
+  run `rc-ad6137a`. Every own check passes on the same database.
+- `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows only (25 checks pass), in the pair
+  wave run again at 2598cf6; `make pair-timing`, `make pair-views` and `make pair-grid-ir` stand in and
+  pass.
+- The hand-off set comes from `make handoff HANDOFF_RUN=rc-ad6137a`, run in a clean work tree of 2598cf6
+  on that run's build (the block's flow inputs are the same at ad6137a and 2598cf6); its manifest names
+  each file with the commit and run. Nothing of the set is committed. ECO GDS without dates, SHA-256
+  `feb9028591a590a9316d42f30582892478df8663d27e58ac0ff4a853c2f25918`.
+- The pairs of both grades were laid out again at commit 2598cf6 on the blocks of the same run, since
+  the pair's constraints at ad6137a held a false path from `aresetn` that the blocks' views give no
+  arc for, and sign-off's exceptions check failed on it.
+- Against release 1.1: setup +38.2 ps at SS (+48.2), the worst path from `north_ready`, which misses
+  by 1.8 ps the 40 ps that the north port is meant to keep for the pair's port buffer (the flat pair,
+  which that margin serves, passes inside the instances at +4.8 ps); hold at FF +11.0 ps between
+  registers (+11.7) and +26.5 ps into the SRAM inputs (+22.0); clock pin slew 50.9 ps at TT (39.1);
+  80,756 routed cells (80,688). The outline, pins, floorplan and port budgets are release 1.1's.
+- Release 1.1 below, its database and its hand-off set are of the RTL before the mend.
 
 ## The 48-bin grade (not released)
 
 `tower_rwc_l64` is `tower_rwc` at `LAGS` = 64 (48 bins, 768 results a frame), a second macro beside the
 released one, with the abutment level `tower_rwc_l64_pair`. Its top module (`rtl/l64/`) wraps
-`tower_rwc` and adds no logic. It is laid out through a first full pass, run `l64-first-pass`, from
-commit f58d0c7 ([runs/18_grade_l64.rst](runs/18_grade_l64.rst)). `signoff run
-signoff/tower_rwc_l64.toml --record` gives SIGNOFF PASS (28 checks) on its ECO database, but two own
-targets are missed (`clk` skew and hold margin, below), so the grade is not released.
-`signoff run signoff/tower_rwc_l64_pair.toml --record` gives SIGNOFF OPEN (26 checks pass), open only on
-port slack and IR drop, the pair's two rows in `signoff/pending`.
-
-![Routed tower_rwc_l64, run l64-first-pass](runs/l64_first_pass.png)
+`tower_rwc` and adds no logic. Its first full pass was run `l64-first-pass` (commit f58d0c7,
+[runs/18_grade_l64.rst](runs/18_grade_l64.rst)); run `rc-ad6137a` laid it out again with release 1.2's RTL,
+beside `tower_rwc` in the same `make signoff` ([runs/20_release_1_2.rst](runs/20_release_1_2.rst)).
+`signoff run signoff/tower_rwc_l64.toml --record` gives SIGNOFF PASS (27 checks) on its ECO database,
+but two own clock targets are missed (below), so the grade is not released.
+`signoff run signoff/tower_rwc_l64_pair.toml --record` gives SIGNOFF OPEN (25 checks pass) at
+2598cf6, open only on port slack and IR drop, the pair's two rows in `signoff/pending`.
 
 | Item | Figure | Run |
 |---|---|---|
-| Bench at 64 lags, 12 runs, `bench_frame_cycles` | all pass, 8,192 | `l64-first-pass` sign-off |
-| Coverage, mutants | 100% lines, 99.2% branches; 29 of 30 and 17 of 20 control | `l64-first-pass` sign-off |
+| Bench at 64 lags, 12 runs, `bench_frame_cycles` | all pass, 8,192 | `rc-ad6137a` sign-off |
+| Coverage, mutants | 100% lines, 99.2% branches; 28 of 30 and 17 of 20 control | `rc-ad6137a` sign-off |
 | DR-15, `north_ready` low 13,000 cycles from the start of a pass | no frame lost at 48, one overrun at 64, stored results exact | `north_stall` in both benches |
-| Cells | 83,679 synthesized, 91,044 after global routing, 91,393 routed (ECO) | `l64-first-pass` |
-| Outline | die 131.328 x 259.200 um (34,040 um2), core 129.168 x 257.040 um, 56.06% at the floorplan, 58.6% routed | `l64-first-pass` |
-| Placed WNS at SS, ideal clocks | +88.3 ps | `l64-first-pass` |
-| Setup at SS / FF, hold at FF / SS (sign-off) | +44.5 / +209.2 ps, +2.2 / +24.0 ps | `l64-first-pass` |
-| TT clock pin slew | 34.8 ps at sign-off (33.6 ps before the ECO, target 54) | `l64-first-pass` |
-| `clk` insertion and skew, `aclk` | 332.2 ps and 82.1 ps (over 80), 335.1 ps and 9.6 ps; both clocks 85.0 ps | `tools/clock_report.tcl` |
-| West/east port registers, north port registers | spread 5.2 ps, 0 west later; 0 of 43 later than the `clk` mean | `tools/clock_report.tcl` |
-| SLVT share, IR drop, power | 13.9% of 91,393 cells; 0.81%; 79.9 mW | `l64-first-pass` |
-| Hold margin at FF | registers +2.2 ps (floor 5, func mode), SRAM inputs +28.7 ps (floor 20) | `make hold-margin` |
-| Views against the routed block | worst 2.1 ps of 1,104 arcs a corner | `make check-views` |
-| Flat pair (`make pair-timing`) | seam setup +569.6 ps at SS, hold +67.9 ps at FF; inside setup +12.4 ps at SS, hold +2.2 ps at FF | `l64-first-pass` |
-| Pair grid drop, current at the feed points | 0.172% (limit 0.5%) | `make pair-grid-ir` |
-
-The shared flow library leaves `tower_rwc` as released: run `lib-9244832`, a clean clone that rebuilt
-`tower_rwc` to the ECO's GDS on the library (clock tree onwards at f58d0c7), gave all 25 stage digests
-of release 1.1, ECO GDS `1fd5b0bd...` included. CI checks both grades side by side (898 s, run
-`ci-f58d0c7`).
+| Cells | 86,100 synthesized, 92,479 routed (ECO) | `rc-ad6137a` |
+| Outline | die 131.328 x 259.200 um (34,040 um2), core 129.168 x 257.040 um, 56.86% at the floorplan, 59.1% routed | `rc-ad6137a` |
+| Setup at SS / FF, hold at FF / SS (sign-off) | +50.7 / +197.1 ps, +12.5 / +32.5 ps | `rc-ad6137a` |
+| TT clock pin slew | 32.9 ps at sign-off (limit 60) | `rc-ad6137a` |
+| `clk` insertion and skew, `aclk` | 346.0 ps and 74.9 ps, **353.7 ps (over 350)** and 6.1 ps; **both clocks 82.7 ps (over 80)** | `tools/clock_report.tcl` |
+| West/east port registers, north port registers | spread 1.7 ps, 0 west later; 0 of 43 later than the `clk` mean | `tools/clock_report.tcl` |
+| SLVT share, IR drop, power | 13.8% of 92,479 cells; 0.86%; 80.2 mW | `rc-ad6137a` |
+| Hold margin at FF | registers +12.5 ps (floor 5, func mode; +12.3 in shift), SRAM inputs +29.5 ps (floor 20) | `make hold-margin` |
+| Views against the routed block | worst 2.3 ps of 1,104 arcs a corner | `make check-views` |
+| Flat pair (`make pair-timing`) | seam setup +529.1 ps at SS, hold +77.2 ps at FF; inside setup +24.7 ps at SS, hold +12.8 ps at FF | `rc-ad6137a` |
+| Pair on the views against flat | **setup -14.2 ps and hold +10.3 ps at SS, setup -14.1 ps at FF (over 10)**; hold +9.3 ps at FF | `make pair-views` |
+| Pair grid drop, current at the feed points | 0.173% (limit 0.5%) | `make pair-grid-ir` |
 
 Open items of the grade:
 
-- `clk` skew 82.1 ps against 80 on the routed block: the `queue1` clock pin and the earliest
-  registers arrive at 250.1 ps against a mean of 305.3 ps. The clock step raised `queue1` onto a branch
-  of its own because placement parasitics read it at 348.8 ps.
-- Hold at FF between registers +2.2 ps against the 5 ps floor, on the scan hop
-  `u_core.u_banks.bank_wdata[0][39]` to `u_core.u_dump.dump_q[326]/SI` in the functional mode.
-- The seam timed on the grade's views is 12.9 and 14.1 ps off flat setup at SS and FF and 10.3 ps off
+- `aclk` insertion 353.7 ps against 350, and both clocks together 82.7 ps against 80. The clock step
+  grows `aclk` by root stages to the `clk` mean that it estimates with placement parasitics (359.2 ps at
+  SS); on the routed block the `clk` mean is 320.2 ps, while the stage chain keeps its delay, so `aclk`
+  ends 30 ps after the `clk` mean. `tower_rwc` has the same offset (36 ps) within the targets.
+- The seam timed on the grade's views is 14.2 and 14.1 ps off flat setup at SS and FF and 10.3 ps off
   flat hold at SS, against 10 ps (`make pair-views`).
-- The pair's port slack (output setup -305.0 ps, input hold -255.7 ps at SS) and IR drop (4.45% and
-  6.08%) are the grade's rows in `signoff/pending`, the same two items as `tower_rwc_pair`'s 'tool:'
+- The pair's port slack (output setup -340.5 ps, input hold -279.0 ps at SS) and IR drop (4.47% and
+  6.10%) are the grade's rows in `signoff/pending`, the same two items as `tower_rwc_pair`'s 'tool:'
   rows; `make pair-timing` and `make pair-grid-ir` stand in and pass.
 - The die area is not yet a goal in the grade's limits.
-- No clean clone of one commit has yet built both grades with one `make signoff`.
+- `make signoff` ran both grades through the block sign-off in one pass in run `rc-ad6137a`; the pair wave ran
+  again at 2598cf6 on the same blocks.
 
 ## Release 1.1
 
@@ -135,56 +135,61 @@ Release 1.0 is commit 45ad23c. Its record is [runs/16_release.rst](runs/16_relea
 
 ## Status
 
-Figures below come from run `rc-16dcf6f-3` (release 1.1, commit 16dcf6f): `make signoff
-SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12` on a fresh clone with an empty `build/`. The flow
-ran to GDS in 123 min, the closure ECO to its GDS in 64 more, and views, both levels' sign-off and
-every own check in 106 (the pair's sign-off beside them); 4 h 53 min in all more.
+Figures below come from run `rc-ad6137a` (release 1.2, commit ad6137a; the pair at 2598cf6 on the same blocks):
+`make signoff SIGNOFF_RECORD=--record NUM_CORES=7 ROUTE_CORES=12 SIGNOFF_CORES=6` on a fresh clone with
+an empty `build/`, both grades side by side. `tower_rwc`'s flow ran to GDS in 74 min, the closure ECO to
+its GDS in 65 more (34 of them waiting for the grade's detailed routing), and views and block sign-off
+in 38 more.
 
-**Release 1.1's `tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (27
-checks), and with `--release` SIGNOFF PASS (28 checks), on run `rc-16dcf6f-3`. The RTL since e25c2e7 is
-not (section Reset entry above). Every own check passes on the same
+**Release 1.2's `tower_rwc` is signed off**: `signoff run signoff/tower_rwc.toml` gives SIGNOFF PASS (27
+checks), and with `--release` SIGNOFF PASS (28 checks), on run `rc-ad6137a`. Every own check passes on the same
 database. The block is laid out from the frozen RTL (commit 415c454) with the north port's skid
-register (commits 22a108b and 509fedb).
+register (commits 22a108b and 509fedb) and the reset entry mend (commit e25c2e7).
 
-**`tower_rwc_pair` is not signed off**: its run ends SIGNOFF OPEN (25 checks pass), with two 'tool:' rows in
-`signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row), both
-tried again in this run. Flat timing (`make pair-timing`), the views against flat timing (`make
-pair-views`) and the grid drop with the block's feed points (`make pair-grid-ir`) stand in and pass.
+**`tower_rwc_pair` is not signed off**: its run at 2598cf6 ends SIGNOFF OPEN (25 checks pass), with two 'tool:' rows
+in `signoff/pending` (port slack counted from the pair's clock ports, and IR drop drawn on one row),
+both tried again in this run. At ad6137a the same run also failed on `exceptions`, since the false path
+from `aresetn` matched no path through the views; commit 2598cf6 drops it. Flat timing (`make
+pair-timing`), the views against flat timing (`make pair-views`) and the grid drop with the block's feed
+points (`make pair-grid-ir`) stand in and pass.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +48.2 ps (shift mode +275.5 ps); TT +154.3, FF +204.0 | `rc-16dcf6f-3` |
-| Hold at FF, 10 ps uncertainty | >= 0 | +11.7 ps between registers (TT +22.2, SS +34.9); +22.0 ps into an SRAM data pin (an estimate, typical SRAM view) | `rc-16dcf6f-3` |
-| `north_ready` paths at SS on the routed block | >= 40 ps | +48.2 ps on sign-off parasitics (the block's worst setup path, `north_ready` to `u_queue.north_index[8]`) | `rc-16dcf6f-3` |
-| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `rc-16dcf6f-3` bench |
-| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `rc-16dcf6f-3` |
-| Cells | 100,000 in the limit file | 74,595 synthesized; 80,688 routed without fill | `rc-16dcf6f-3` |
-| Utilization | 56% at the start | 56.13% at floorplan, 58.4% routed | `rc-16dcf6f-3` |
-| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `rc-16dcf6f-3` |
-| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | `clk` 325.3 ps and 56.0 ps, `aclk` 319.0 ps and 11.3 ps, 5.3 ps on extracted parasitics (`tools/clock_report.tcl`) | `rc-16dcf6f-3` |
-| Clock pin slew at TT (sign-off) | <= 60 ps (54 ps from the tree alone) | 39.1 ps; sign-off's clock skew 53.1 ps, port register skew 18.8 ps | `rc-16dcf6f-3` |
-| North port registers no later than the `clk` mean | 0 later | 0 of 43 (280.9 to 285.3 ps against a mean of 294.7 ps) | `rc-16dcf6f-3` |
-| SLVT share | <= 35% of cells | 11.7% of 80,688 routed cells (`tools/slvt_share.py`) | `rc-16dcf6f-3` |
-| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 0.88% (6.1 mV) | `rc-16dcf6f-3` |
-| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 2.1 ps of 1,104 arcs a corner (`make check-views`) | `rc-16dcf6f-3` |
-| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +552.4 ps at SS, hold +65.1 ps at FF; inside: setup +14.4 ps at SS, hold +12.3 ps at FF (`make pair-timing`) | `rc-16dcf6f-3` |
-| Pair on the views against flat, across the seam | within 10 ps | -7.7 / +5.2 ps (setup / hold) at SS, -8.5 / +4.7 ps at FF (`make pair-views`) | `rc-16dcf6f-3` |
-| Pair grid static drop, current at the block's feed points | 0.5% | 0.130% (`make pair-grid-ir`) | `rc-16dcf6f-3` |
-| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `rc-16dcf6f-3` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 20 of 20; pair 26 of 30 and 19 of 20 | `rc-16dcf6f-3` |
-| DRC, LVS, routing | clean | 0 judged markers (20,938 stock markers), LVS and routing pass | `rc-16dcf6f-3` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +38.2 ps (shift mode +252.4 ps); TT +153.7, FF +213.8 | `rc-ad6137a` |
+| Hold at FF, 10 ps uncertainty | >= 0 | +11.0 ps between registers (TT +16.8, SS +23.4); +26.5 ps into an SRAM data pin (an estimate, typical SRAM view) | `rc-ad6137a` |
+| `north_ready` paths at SS on the routed block | >= 40 ps | **+38.2 ps, missed by 1.8 ps** on sign-off parasitics (the block's worst setup path, `north_ready` to `u_queue.north_i[11]`); the flat pair passes | `rc-ad6137a` |
+| Throughput (`bench_frame_cycles`) | <= 8,192 cycles per frame | 8,192 | `rc-ad6137a` bench |
+| West-to-east pass-through | <= 3 cycles, equal in every instance | 2 cycles, all 25 signals (`tools/pass_through.py`) | `rc-ad6137a` |
+| Cells | 100,000 in the limit file | 74,613 synthesized; 80,756 routed without fill | `rc-ad6137a` |
+| Utilization | 56% at the start | 56.19% at floorplan, 58.5% routed | `rc-ad6137a` |
+| Outline (fixed at RTL freeze) | die area <= 31,634 um2, 2:1 tall | die 126.144 x 250.560 um (31,606.6 um2), core 123.984 x 248.400 um | `rc-ad6137a` |
+| Clock insertion, skew of both clocks, west/east port register spread | 350 ps, 80 ps, 30 ps | `clk` 325.7 ps and 60.6 ps, `aclk` 337.1 ps and 10.8 ps, both 72.0 ps, 3.5 ps on extracted parasitics (`tools/clock_report.tcl`) | `rc-ad6137a` |
+| Clock pin slew at TT (sign-off) | <= 60 ps (54 ps from the tree alone) | 50.9 ps; sign-off's clock skew 60.8 ps, port register skew 30.0 ps (limit 50) | `rc-ad6137a` |
+| North port registers no later than the `clk` mean | 0 later | 0 of 43 (265.1 to 269.6 ps against a mean of 295.0 ps) | `rc-ad6137a` |
+| SLVT share | <= 35% of cells | 11.5% of 80,756 routed cells (`tools/slvt_share.py`) | `rc-ad6137a` |
+| Static IR drop in the block, fed at the SoC's M8 crossings | 1.5% of the 2% | 0.77% (5.4 mV) | `rc-ad6137a` |
+| Liberty port paths against the routed macro, early and late, SS, TT and FF | within 10 ps | worst 1.7 ps of 1,104 arcs a corner (`make check-views`) | `rc-ad6137a` |
+| Abutted pair, flat, across the boundary and inside both instances | met at SS and FF | seam: setup +592.1 ps at SS, hold +64.4 ps at FF; inside: setup +4.8 ps at SS, hold +11.0 ps at FF (`make pair-timing`) | `rc-ad6137a` |
+| Pair on the views against flat, across the seam | within 10 ps | -7.0 / +5.0 ps (setup / hold) at SS, -8.1 / +4.6 ps at FF (`make pair-views`) | `rc-ad6137a` |
+| Pair grid static drop, current at the block's feed points | 0.5% | 0.129% (`make pair-grid-ir`) | `rc-ad6137a` |
+| Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `rc-ad6137a` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 19 of 20; pair 27 of 30 and 18 of 20 | `rc-ad6137a` |
+| DRC, LVS, routing | clean | 0 judged markers (20,599 stock markers), LVS and routing pass | `rc-ad6137a` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
 Open:
 
+- The block's worst setup path at SS, from `north_ready`, keeps 38.2 ps against the 40 ps meant for the
+  pair's north port buffer and wire; the flat pair passes inside the instances at +4.8 ps.
+- Control mutant 110 of `tower_rwc` survives (the reset term of lane 1's gate enable stuck at 0), for
+  the reason given in the verification notes; the pair's draw has five survivors (verification notes).
+- The reset entry tests run on the RTL only (`make reset-entry`); sign-off's bench and its gate-level
+  runs step resets at clk edges.
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
-  at one row (`make pair-grid-ir` stands in). Tried again with signoff 1.6d on `rc-16dcf6f-3`'s
-  folders: the same figures.
-- The closure ECO's pin access check unroutes 19,838 nets besides its own 460, so its one routing
-  round takes 49 minutes on twelve threads; the ECO's hold buffers are 505.
+  at one row (`make pair-grid-ir` stands in). Tried again with signoff 1.6d in run `rc-ad6137a`: output setup -275.1 ps and input hold -260.4 ps at SS, IR drop 4.36%.
 - The SRAM Liberty is a typical view only, so SRAM paths at SS and FF are estimates; hold into the SRAM
   pins carries a 20 ps guard band for it.
 
