@@ -511,3 +511,13 @@ standard cells and macros, without fill.
      - 0
      - n/a
      - :doc:`20_release_1_2`
+   * - ci-0df8ca9
+     - 0df8ca9 on a clean clone, empty HOME
+     - CI (.ci/run) of both grades with the reset entry tests: passed in 829 s, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`20_release_1_2`

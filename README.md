@@ -223,8 +223,8 @@ lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48
 (`.ci/run`) runs it for both grades side by side, each beside its own chain of the flow through global
 placement, `signoff run --early` on the placed database, the pair's early check and bench,
 `tools/check_floorplan.tcl` and the own checks, and then `make reset-entry` and the case of
-`tools/pair_views.py`. On a clean clone of commit c8cf14d with an empty HOME it passed in 1,230 s
-(21 min), beside a sign-off run and a closure ECO on the same machine (run `ci-c8cf14d`).
+`tools/pair_views.py`. On a clean clone of commit 0df8ca9 with an empty HOME it passed in 829 s
+(14 min), alone on the machine (run `ci-0df8ca9`).
 
 | Command | Does |
 |---|---|
