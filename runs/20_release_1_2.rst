@@ -159,6 +159,13 @@ Control mutant 106 of ``tower_rwc_pair`` (``clk_reset_prev`` stuck at 0) drops a
 On a copy of the RTL with it, ``make reset-entry`` fails ``commit_at_clk_reset`` (COMMIT reads 0 after the
 reset) and passes the other two tests; the pair's vector runs do not reach it.
 
+CI (run ``ci-0df8ca9``)
+=======================
+
+``.ci/run`` on a clean clone of 0df8ca9 with an empty HOME, alone on the machine, passed in 829 s: for
+both grades lock, design, bench, coverage, mutants, placement, the early constraints of both levels, the
+floorplan targets and the own checks, then the reset entry tests and the pair views case.
+
 What is open
 ============
 
