@@ -141,9 +141,10 @@ the model writes at 64.
      - COMMIT is written while ``rst_n`` alone is asserted. The aclk side accepts it and answers OKAY, but the
        clk side follows the toggle during the reset, so the commit is lost without notice.
      - medium
-     - The AXI ready outputs are low while either domain is in reset. A request already held when a clk reset
-       starts is performed after the reset ends.
-     - reset_clk
+     - Each reset reaches the AXI4-Lite slave and the commit logic through one clk register. No access is
+       performed after edge C, an access performed at C keeps its effect, and a request held through the
+       reset is performed after it.
+     - reset_clk; ``commit_at_clk_reset`` of ``make reset-entry``
    * - C-3
      - Frame 1 commits one set, frame 2 has no commit and reuses frame 1's snapshot, and frame 3 commits a
        new set into that same snapshot while frame 2's pass is still pending. Frame 2 is then processed with

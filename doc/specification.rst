@@ -733,7 +733,7 @@ gate is open while its domain's reset is asserted, so the synchronous resets tak
      - ready low from the first aclk edge after the fall of ``rst_n`` until the first aclk edge after the
        reset ends, held requests kept and performed afterwards
      - valids and readies low from the fall of ``aresetn``, holders emptied, responses dropped, ready low
-       until the second aclk edge after ``aclk_rst_n`` rises, or later while a clk reset holds
+       until Ra + 2, the first aclk edge after ``aclk_rst_n`` rises, or later while a clk reset holds
 
 After an aclk reset alone the clk side runs on. Frames are stored and processed with the snapshots they
 already have, and a stored frame without a new commit copies snapshot[last], not the cleared registers.
