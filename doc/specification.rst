@@ -1082,7 +1082,7 @@ nominal arrivals on the routed database, are:
    * - north port registers
      - no later than the mean arrival
    * - aclk insertion
-     - balanced to the clk insertion
+     - balanced to the clk insertion, grown to at most 330 ps on the tree step's estimate
 
 The west and east port registers sit about 124 µm apart with the clock pin between them. A tree that
 splits near the root would leave about 250 ps of their insertion unshared, and 5% OCV on that alone costs

@@ -589,9 +589,14 @@ if {![info exists ::sram_clock_sources]} {
 
   # ACLK BALANCE
   # aclk has a twentieth of the sinks and a shorter tree. Stages at its root bring its registers
-  # up to the clk mean, which keeps hold on the single-cycle crossings to a few buffers.
+  # up to the clk mean, which keeps hold on the single-cycle crossings to a few buffers, but not
+  # over 330 ps. The specification, section Clocking, caps insertion at 350 ps; the last stage can leave the
+  # mean half a stage (10 ps) over its target, and the latest aclk register came out up to 5 ps after
+  # the aclk mean. At 64 lags the clk mean estimated here read 359.2 ps against 320.2 ps routed, and
+  # aclk grown to it reached 353.7 ps routed (run rc-ad6137a).
   set ::aclk_stages 0
-  grow_to [all_registers -edge_triggered -clock_pins -clock aclk] $clk_mean add_aclk_stage
+  set aclk_target [expr {min($clk_mean, 330.0)}]
+  grow_to [all_registers -edge_triggered -clock_pins -clock aclk] $aclk_target add_aclk_stage
 
   # Port budgets count from the mean clock arrival, which exists only now.
   set ::clock_tree_built 1
