@@ -62,7 +62,8 @@
       "tests/cases/l64/pair_backpressure",
       "tests/cases/l64/pair_framing",
       "tests/cases/l64/pair_offsets",
-      "tests/cases/l64/pair_queue"
+      "tests/cases/l64/pair_queue",
+      "tests/cases/l64/pair_reset"
     ],
     "seconds": 20,
     "plusargs": [
@@ -70,7 +71,8 @@
       "+test=l64/pair_backpressure",
       "+test=l64/pair_framing",
       "+test=l64/pair_offsets",
-      "+test=l64/pair_queue"
+      "+test=l64/pair_queue",
+      "+test=l64/pair_reset"
     ]
   },
   "spec": "doc/specification.rst",

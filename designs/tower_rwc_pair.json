@@ -58,7 +58,8 @@
       "tests/cases/pair_backpressure",
       "tests/cases/pair_framing",
       "tests/cases/pair_offsets",
-      "tests/cases/pair_queue"
+      "tests/cases/pair_queue",
+      "tests/cases/pair_reset"
     ],
     "seconds": 20,
     "plusargs": [
@@ -66,7 +67,8 @@
       "+test=pair_backpressure",
       "+test=pair_framing",
       "+test=pair_offsets",
-      "+test=pair_queue"
+      "+test=pair_queue",
+      "+test=pair_reset"
     ]
   },
   "spec": "doc/specification.rst",

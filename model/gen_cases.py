@@ -958,16 +958,20 @@ def run_pair_backpressure(lags, rng):
     west.idle_until(400)
     west.outside(100)
 
-    # The east instance holds its results from the first frame on. Its first two passes fill
-    # the queue, the third stops on credit with its half busy, and the fifth frame, which
-    # needs that half, is discarded by overrun there while the west instance stores it.
+    # Each instance holds its results from the first frame on, the west one released at the
+    # fifth frame's strobe and the east one after that frame. The first two passes fill the
+    # queue, the third stops on credit with its half busy, and the fifth frame, which needs
+    # that half, is discarded by overrun in both. Each then clears OVERRUN by a STATUS write.
     strobes = [west.frame()[0] for _ in range(4)]
     strobes.append(west.frame(gap=1)[0])
     west.idle(300)
     release = west.now
+    west_release = strobes[4] + 2000
     west.idle_until(release + 2 * pass_length + 1200)
     east = west.delayed("pair_backpressure/rwc1", 0x3EA5E1A5)
     power_up(east)
+    west.ready_at(strobes[0] + 1000, 0)
+    west.ready_at(west_release, 2)
     east.ready_at(strobes[0], 0)
     east.ready_at(release, 2)
 
@@ -979,8 +983,10 @@ def run_pair_backpressure(lags, rng):
         case.read(case.now // 2 - 100, STATUS)
         a = case.read(case.now // 2 - 96, DROPS)
         a = case.write(a + 20, STATUS, 2)
-        case.read(a + 20, DROPS)
-    west.notes.append("frames at %s, east north_ready low from %d to %d" % (strobes, strobes[0], release))
+        a = case.read(a + 20, DROPS)
+        case.read(a, STATUS)
+    west.notes.append("frames at %s, north_ready low from %d to %d west and from %d to %d east"
+                      % (strobes, strobes[0] + 1000, west_release, strobes[0], release))
     return west, east
 
 
@@ -1055,16 +1061,17 @@ def run_pair_offsets(lags, rng):
     power_up(west)
     west.idle_until(400)
     west.outside(200)
-    strobes = [west.frame()[0] for _ in range(16)]
+    strobes = [west.frame()[0] for _ in range(17)]
     west.idle(200)
     east = west.delayed("pair_offsets/rwc1", 0x4D3C2B1A)
     power_up(east)
     east.ready_at(0, 2)
 
-    # Every coarse select (offset bits 8 to 6) with a fine part of 15 and of 63, so that the
-    # lags reach every 16-chip copy of the select between them.
-    west_offsets = [64 * (k % 8) + (15 if k < 8 else 63) for k in range(16)]
-    east_offsets = [64 * (7 - k % 8) + (63 if k < 8 else 15) for k in range(16)]
+    # Every coarse select (offset bits 8 to 6) twice, with middle selects (bits 5 to 3) four
+    # apart, so that each instance takes all eight middle selects, and a last frame with a fine
+    # part of 0, so that lag 0 takes the first entry of a select's copy.
+    west_offsets = [64 * (k % 8) + 8 * ((k if k < 8 else k + 4) % 8) + 7 for k in range(16)] + [256]
+    east_offsets = [64 * (7 - k % 8) + 8 * ((k + 2 if k < 8 else k + 6) % 8) + 7 for k in range(16)] + [0]
     for case, offsets, delay in ((west, west_offsets, 0), (east, east_offsets, 2)):
         a = case.program(18, random_settings(rng, offsets[0]))
         for number, strobe in enumerate(strobes[:-1]):
@@ -1072,7 +1079,7 @@ def run_pair_offsets(lags, rng):
             case.write(a, CONTROL, 1)
             case.read((strobe + delay) // 2 + 1000, OFFSET)
         case.read(case.now // 2 + 100, DROPS)
-    west.notes.append("16 frames from %d, offsets %s west and %s east" % (strobes[0], west_offsets, east_offsets))
+    west.notes.append("17 frames from %d, offsets %s west and %s east" % (strobes[0], west_offsets, east_offsets))
     return west, east
 
 
@@ -1100,14 +1107,54 @@ def run_pair_queue(lags, rng):
     east.ready_at(east_low, 0)
     east.ready_at(east_release, 2)
 
+    # Each instance's HYP registers are read at their reset values before the first program.
     for case, delay, release in ((west, 0, west_release), (east, 2, east_release)):
-        case.program(18, random_settings(rng))
+        a = 18
+        for h in range(rwc.HYPOTHESES):
+            a = case.read(a, hyp(h))
+        case.program(a, random_settings(rng))
         case.program((strobes[1] + delay) // 2 + 300, random_settings(rng))
         case.read(release // 2 - 100, STATUS)
         case.read(release // 2 - 96, DROPS)
         case.read(case.now // 2 - 100, STATUS)
     west.notes.append("frames at %s, north_ready low from %d to %d west and from %d to %d east"
                       % (strobes, west_low, west_release, east_low, east_release))
+    return west, east
+
+
+def run_pair_reset(lags, rng):
+    west = Case("pair_reset/rwc0", lags, 0x5E7C1C1C, 0x6B2B2B2B)
+    power_up(west)
+    west.idle_until(400)
+    west.outside(100)
+    s0, _ = west.frame()
+    # frame 1 is cut by a clk reset alone, with no sample within four cycles of it, while a
+    # commit is armed; after the reset the next frame runs on the register defaults
+    s1 = west.samples(1200)[0]
+    west.idle(600)
+    first_reset = west.now
+    west.idle(20)
+    release = west.now
+    west.idle(8)
+    s2, _ = west.frame()
+    west.idle(pass_cycles(lags) + 1200)
+    east = west.delayed("pair_reset/rwc1", 0x1C6B2B5E)
+    power_up(east)
+
+    for case, delay, transfers in ((west, 0, 20), (east, 2, 40)):
+        case.reset(first_reset, rst_n=0)
+        case.reset(release, rst_n=1)
+        case.ready_after(transfers, 0)
+        case.ready_at(release + 4, 2)
+        case.program(18, random_settings(rng), commit=False)
+        case.write((s0 + delay) // 2 + 400, CONTROL, 1)
+        case.program((s1 + delay) // 2 + 100, random_settings(rng))
+        a = case.read(release // 2 + 400, CONTROL)
+        a = case.read(a, STATUS)
+        case.read(a, OFFSET)
+        case.read((s2 + delay) // 2 + 200, CONTROL)
+        case.read(case.now // 2 - 100, STATUS)
+    west.notes.append("frames at %d %d %d, clk reset from %d to %d" % (s0, s1, s2, first_reset, release))
     return west, east
 
 
@@ -1138,6 +1185,7 @@ def main():
         ("north_port", lambda rng: run_north_port(args.lags, rng)),
         ("north_stall", lambda rng: run_north_stall(args.lags, rng)),
         ("offsets", lambda rng: run_offsets(args.lags, rng)),
+        ("pair_reset", lambda rng: run_pair_reset(args.lags, rng)),
     ]
     for number, (name, build) in enumerate(builders):
         if args.only and name not in args.only:
