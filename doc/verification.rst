@@ -410,9 +410,10 @@ swap of the two would then go unseen.
      - 29,975
      - 32,025
    * - ``pair_backpressure``
-     - five frames, random ``north_ready`` west, the east instance held until its fifth frame is
-       discarded by overrun while the west one stores it (at 64 the east instance discards its fourth
-       and fifth frames and stores three)
+     - five frames, each instance holding its results from the first frame on, the west one until 2,000
+       cycles after the fifth strobe and the east one until after the fifth frame, so that both discard
+       the fifth frame by overrun (at 64 the fourth and fifth) and drain at different edges; each then
+       clears OVERRUN by a STATUS write and reads STATUS
      - 55,728
      - 59,824
    * - ``pair_framing``
@@ -421,44 +422,66 @@ swap of the two would then go unseen.
      - 34,955
      - 39,051
    * - ``pair_offsets``
-     - 16 frames with a commit each, so that each instance takes every coarse offset 0 to 7 twice, the
-       east instance in reverse order
-     - 135,866
-     - 137,914
+     - 17 frames with a commit each, so that each instance takes every coarse offset 0 to 7 twice, with
+       middle offsets (bits 5 to 3) four apart, so all eight, the east instance in reverse order, and a
+       last frame at offsets 256 and 0, whose lag 0 reads the first entry of a coarse select
+     - 144,056
+     - 146,105
    * - ``pair_queue``
-     - four frames with ``north_ready`` held low for 17,000 and 23,000 cycles, so that both queues fill,
-       a pass stops on credit and the queue wraps while deep (at 64 the same stimulus discards one frame
-       by overrun in each instance, which stores three)
+     - every HYP register read at its reset value, then four frames with ``north_ready`` held low for
+       17,000 and 23,000 cycles, so that both queues fill, a pass stops on credit and the queue wraps
+       while deep (at 64 the same stimulus discards one frame by overrun in each instance, which stores
+       three)
      - 44,989
      - 49,085
+   * - ``pair_reset``
+     - three frames; a clk reset alone cuts the second, with a commit armed and ``north_ready`` low from
+       the 20th transfer west and the 40th east, no sample within four cycles of the reset; COMMIT,
+       STATUS and OFFSET read after it, and the third frame runs on the register defaults
+     - 24,337
+     - 26,385
 
-All five runs pass at both grades in the sign-off lock, design and bench checks, in 4.1 s of CPU together at
-48 and 6.3 s at 64. The pair's coverage and mutants were not run at 64. At 48 the pair's mutants check
-catches 26 of 30 mutants and 18 of 20 in control logic. The four survivors are explained by reasoning, not
-by proof. One needs a lag above 46, which no pass reads, one changes only the reset value of ``select1``,
-which every stored frame loads first, one holds a lane's clock gate open, which costs power only, and one
-acts in scan mode only. These figures are for the RTL before the array recoding of
-runs/09_rtl_registers.rst. A copy of the pair top with a cross-wired stream field, with the instances in
+The six runs pass at both grades in sign-off's bench check, in 5.5 s of simulation together at 48 and
+7.9 s at 64 (run pair-test-5b7c5a9). On the RTL before the array recoding of runs/09_rtl_registers.rst, a copy of the pair top with a cross-wired stream field, with the instances in
 reverse order, with the two north vectors swapped, with the two ``north_ready`` bits swapped and with the
 two ``axi_rdata`` slices swapped each failed at least one run. The reversed order is caught only by the
 commit between the two strobes in ``pair_stream``. Icarus builds the bench but had not finished
 ``pair_stream`` after 11 minutes, so no Icarus result is claimed.
 
-On the mended RTL the pair's draw (sign-off of run rc-ad6137a) catches 27 of 30 mutants and 18 of 20 in
-control logic. Its five survivors are kept as weaknesses of the pair's runs:
+The pair's draws of sign-off run rc-ad6137a caught 27 of 30 and 18 of 20 control mutants, and 26 of 30
+and 19 of 20 at 64. Each survivor that a run could show got a longer or a new run: 21 (a term of the code line's first pick stuck at 1 in ``u_rwc1``, which forces lag 0
+negative at a fine offset of 0) is caught by the last frame of ``pair_offsets``, 108 (``w_strb[0]``
+stuck at 0 in the OVERRUN clear of ``u_rwc0``) by the west overrun and clear in ``pair_backpressure``,
+and at 64, 2 (a reset value bit of a HYP rate in ``u_rwc1``) by the reads in ``pair_queue``, 29 (middle
+select 3 stuck at 0 in ``u_rwc0``) by the middle offsets of ``pair_offsets``, and 3 (``req_before``
+stuck at 1 in ``u_rwc1``, which arms a commit at a clk reset) by ``pair_reset``. Each was seen to fail its
+run on the mutated bench of that draw, and the unchanged design passes every run.
 
-- 15, a lane's clock gate enable stuck at 1, and 17, the scan-mode bypass of an aclk reset synchroniser
-  stuck off, are the kinds explained above (power only, scan mode only).
-- 21, one term of the code line's first pick stuck at 1 in ``u_rwc1``: which code tap it sets was not
-  traced, and no reason is given.
-- 106, ``clk_reset_prev`` stuck at 0 in the acknowledge of ``u_rwc0``: the acknowledge then follows the
-  request before each edge of a clk reset, which drops a commit performed at C. The pair's vectors step
-  resets at clk edges and perform no write at C. ``commit_at_clk_reset`` of ``make reset-entry`` fails
-  on a copy of the RTL with this mutant (COMMIT reads 0 after the reset), but that bench is not part of
-  sign-off's draw.
-- 108, ``w_strb[0]`` stuck at 0 in the OVERRUN clear of ``u_rwc0``: a STATUS write with byte 0 enabled
-  then leaves OVERRUN set. Which of the pair's runs should see it was not traced, and no reason is
-  given.
+With the six runs, sign-off's bench, coverage and mutants checks (run pair-test-5b7c5a9, ``signoff run
+--only lock,design,bench,coverage,mutants``) give 98.6% of lines and 94.3% of branches at both grades,
+and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Caught
+     - Survivors and why no run fails
+   * - ``tower_rwc_pair``
+     - 28 of 30, 19 of 20 control
+     - 15, a lane's clock gate enable stuck at 1 (power only); 17, the scan-mode bypass of an aclk
+       reset synchroniser stuck off (scan mode only); 106, ``clk_reset_prev`` stuck at 0 in the
+       acknowledge of ``u_rwc0``, which drops a commit performed at C: the vector model counts a write
+       at C as a timing hazard, so no vector performs one. ``commit_at_clk_reset`` of ``make
+       reset-entry`` fails on a copy of the RTL with this mutant (COMMIT reads 0 after the reset), but
+       that bench is not part of sign-off's draw.
+   * - ``tower_rwc_l64_pair``
+     - 29 of 30, 19 of 20 control
+     - 17, the first flop of ``u_rwc1``'s clk reset synchroniser never reset, which ends a clk reset
+       one edge early: the pair's vectors keep every sample four cycles from a clk reset, since the
+       west instance's east port registers reset with it; 90, ``~any_reset`` stuck at 1 in
+       ``u_rwc1``'s OVERRUN clear, which reads the toggle that an aclk reset returns to 0 as a clear:
+       no pair run has an aclk reset alone while OVERRUN is set after an odd number of clears.
 
 
 Reset entry
@@ -527,9 +550,12 @@ Not covered
 - The reset entry tests put the strobe of ``aclk_reset_at_strobe`` on an aclk edge. A strobe between aclk
   edges, a status clear performed at C, and a reset that falls within a register's setup time of an edge
   are not exercised.
-- Control mutant 110 of ``tower_rwc`` survives on the mended RTL (run test-e25c2e7), the reset term of
-  lane 1's gate enable stuck at 0, for the reason given for mutant 90.
-- A framing discard and an overrun raised by one sample are not exercised. We found no sequence that
+- Control mutant 110 of ``tower_rwc`` survives on the mended RTL (run test-e25c2e7): ``rst_n`` stuck at 0
+  in lane 1's gate enable ``lane_busy || !rst_n``, which holds the gate open. As for mutant 13 at 64, the
+  registers behind the gate then also load while ``lane_busy`` is 0, and by reasoning (not proved) no
+  result uses those values, since the accumulator and result registers load only on ``acc_valid`` and
+  ``group_done``, which come while ``lane_busy`` is 1. It costs power and changes no value.
+- A framing discard and an overrun raised by one sample are not exercised. No sequence was found that
   reaches it, because the frame in progress holds the half that a new strobe would need.
 - ``LAGS`` of 52, 56 and 60 runs in the model only, because the testbench does not override ``LAGS`` and
   only 48 and 64 have a top module. The generator builds every run at those values without a timing

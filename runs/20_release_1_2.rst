@@ -70,8 +70,8 @@ The worst setup path at SS starts at ``north_ready``, +38.2 ps against the 40 ps
 meant to keep on the routed block for the pair's port buffer and wire (release 1.1: +48.2 ps). Flat
 timing of the pair, the check that the margin serves, passes inside the instances at +4.8 ps.
 
-The mutant draw caught 30 of 30 and 19 of 20 control mutants; control mutant 110 (the reset term of lane
-1's gate enable stuck at 0) survives as in run test-e25c2e7. Lines 100%, branches 99.2%, bench 16 of 16.
+The mutant draw caught 30 of 30 and 19 of 20 control mutants; control mutant 110 (``rst_n`` stuck at 0 in
+lane 1's gate enable, which holds the gate open) survives as in run test-e25c2e7. Lines 100%, branches 99.2%, bench 16 of 16.
 
 Stage digests (``make stage-digests``): ECO GDS without dates
 ``feb9028591a590a9316d42f30582892478df8663d27e58ac0ff4a853c2f25918``, ECO database

@@ -173,7 +173,7 @@ points (`make pair-grid-ir`) stand in and pass.
 | Pair on the views against flat, across the seam | within 10 ps | -7.0 / +5.0 ps (setup / hold) at SS, -8.1 / +4.6 ps at FF (`make pair-views`) | `rc-ad6137a` |
 | Pair grid static drop, current at the block's feed points | 0.5% | 0.129% (`make pair-grid-ir`) | `rc-ad6137a` |
 | Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `rc-ad6137a` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 19 of 20; pair 27 of 30 and 18 of 20 | `rc-ad6137a` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 19 of 20 (`rc-ad6137a`); pair 28 of 30 and 19 of 20 with the six pair runs of 5b7c5a9 | `rc-ad6137a`, `pair-test-5b7c5a9` |
 | DRC, LVS, routing | clean | 0 judged markers (20,599 stock markers), LVS and routing pass | `rc-ad6137a` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
@@ -183,8 +183,9 @@ Open:
 
 - The block's worst setup path at SS, from `north_ready`, keeps 38.2 ps against the 40 ps meant for the
   pair's north port buffer and wire; the flat pair passes inside the instances at +4.8 ps.
-- Control mutant 110 of `tower_rwc` survives (the reset term of lane 1's gate enable stuck at 0), for
-  the reason given in the verification notes; the pair's draw has five survivors (verification notes).
+- Control mutant 110 of `tower_rwc` survives (`rst_n` stuck at 0 in lane 1's gate enable, which holds
+  the gate open: power only, by reasoning, as the verification notes say); the pair's draw keeps three survivors and the
+  grade's pair's two (run `pair-test-5b7c5a9`, reasons in the verification notes).
 - The reset entry tests run on the RTL only (`make reset-entry`); sign-off's bench and its gate-level
   runs step resets at clk edges.
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
