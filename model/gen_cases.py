@@ -1138,12 +1138,24 @@ def run_pair_reset(lags, rng):
     west.idle(8)
     s2, _ = west.frame()
     west.idle(pass_cycles(lags) + 1200)
+    # a second clk reset alone whose first edge C performs a commit, which stays armed
+    # through the reset and is taken by the fourth frame
+    if west.now % 2:
+        west.idle(1)
+    second_reset = west.now
+    west.idle(20)
+    release2 = west.now
+    west.idle(8)
+    s3, _ = west.frame()
+    west.idle(pass_cycles(lags) + 1200)
     east = west.delayed("pair_reset/rwc1", 0x1C6B2B5E)
     power_up(east)
 
     for case, delay, transfers in ((west, 0, 20), (east, 2, 40)):
         case.reset(first_reset, rst_n=0)
         case.reset(release, rst_n=1)
+        case.reset(second_reset, rst_n=0)
+        case.reset(release2, rst_n=1)
         case.ready_after(transfers, 0)
         case.ready_at(release + 4, 2)
         case.program(18, random_settings(rng), commit=False)
@@ -1153,8 +1165,14 @@ def run_pair_reset(lags, rng):
         a = case.read(a, STATUS)
         case.read(a, OFFSET)
         case.read((s2 + delay) // 2 + 200, CONTROL)
+        case.read((s2 + delay) // 2 + 204, STATUS)
+        case.program((s2 + delay) // 2 + 5000, random_settings(rng), commit=False)
+        case.commit_at(second_reset)
+        case.read(release2 // 2 + 400, CONTROL)
+        case.read((s3 + delay) // 2 + 200, CONTROL)
         case.read(case.now // 2 - 100, STATUS)
-    west.notes.append("frames at %d %d %d, clk reset from %d to %d" % (s0, s1, s2, first_reset, release))
+    west.notes.append("frames at %d %d %d %d, clk resets from %d to %d and from %d to %d (commit at C)"
+                      % (s0, s1, s2, s3, first_reset, release, second_reset, release2))
     return west, east
 
 

@@ -472,7 +472,13 @@ class Model:
         self.armed = False
 
     def _perform_write(self, t, edge, addr, data, strb, uncertainty):
-        if not self.clk_reset[edge] or not self.aclk_reset[edge]:
+        # The slave sees a clk reset through one register, so a write performed exactly at C, the
+        # first clk edge of the reset, keeps its effect; a commit then stays armed through it. A
+        # STATUS write at C is not modelled.
+        at_clk_reset_start = (0 < edge and self.clk_reset[edge - 1] and not self.clk_reset[edge]
+                              and self.aclk_reset[edge] and not uncertainty
+                              and addr & 0xFC != ADDR_STATUS)
+        if (not self.clk_reset[edge] or not self.aclk_reset[edge]) and not at_clk_reset_start:
             raise TimingHazard("write to 0x%02x performed at %d during a reset" % (addr, edge))
         if uncertainty:
             low = max(0, edge - uncertainty - STREAM_MARGIN)
