@@ -435,11 +435,12 @@ swap of the two would then go unseen.
      - 44,989
      - 49,085
    * - ``pair_reset``
-     - three frames; a clk reset alone cuts the second, with a commit armed and ``north_ready`` low from
-       the 20th transfer west and the 40th east, no sample within four cycles of the reset; COMMIT,
-       STATUS and OFFSET read after it, and the third frame runs on the register defaults
-     - 24,337
-     - 26,385
+     - four frames; a clk reset alone cuts the second, with a commit armed and ``north_ready`` low from
+       the 20th transfer west and the 40th east, and the third frame runs on the register defaults; a
+       second clk reset alone performs a commit at its first edge C, which the fourth frame takes; no
+       sample within four cycles of a reset; COMMIT, STATUS and OFFSET read after each
+     - 38,053
+     - 42,149
 
 The six runs pass at both grades in sign-off's bench check, in 5.5 s of simulation together at 48 and
 7.9 s at 64 (run pair-test-5b7c5a9). On the RTL before the array recoding of runs/09_rtl_registers.rst, a copy of the pair top with a cross-wired stream field, with the instances in
@@ -452,9 +453,11 @@ The pair's draws of sign-off run rc-ad6137a caught 27 of 30 and 18 of 20 control
 and 19 of 20 at 64. Each survivor that a run could show got a longer or a new run: 21 (a term of the code line's first pick stuck at 1 in ``u_rwc1``, which forces lag 0
 negative at a fine offset of 0) is caught by the last frame of ``pair_offsets``, 108 (``w_strb[0]``
 stuck at 0 in the OVERRUN clear of ``u_rwc0``) by the west overrun and clear in ``pair_backpressure``,
-and at 64, 2 (a reset value bit of a HYP rate in ``u_rwc1``) by the reads in ``pair_queue``, 29 (middle
-select 3 stuck at 0 in ``u_rwc0``) by the middle offsets of ``pair_offsets``, and 3 (``req_before``
-stuck at 1 in ``u_rwc1``, which arms a commit at a clk reset) by ``pair_reset``. Each was seen to fail its
+106 (``clk_reset_prev`` stuck at 0 in the acknowledge of ``u_rwc0``, which drops a commit performed at
+C) by the second reset of ``pair_reset``, and at 64, 2 (a reset value bit of a HYP rate in ``u_rwc1``)
+by the reads in ``pair_queue``, 29 (middle select 3 stuck at 0 in ``u_rwc0``) by the middle offsets of
+``pair_offsets``, and 3 (``req_before`` stuck at 1 in ``u_rwc1``, which arms a commit at a clk reset) by
+``pair_reset``. Each was seen to fail its
 run on the mutated bench of that draw, and the unchanged design passes every run.
 
 With the six runs, sign-off's bench, coverage and mutants checks (run pair-test-5b7c5a9, ``signoff run
@@ -470,11 +473,7 @@ and:
    * - ``tower_rwc_pair``
      - 28 of 30, 19 of 20 control
      - 15, a lane's clock gate enable stuck at 1 (power only); 17, the scan-mode bypass of an aclk
-       reset synchroniser stuck off (scan mode only); 106, ``clk_reset_prev`` stuck at 0 in the
-       acknowledge of ``u_rwc0``, which drops a commit performed at C: the vector model counts a write
-       at C as a timing hazard, so no vector performs one. ``commit_at_clk_reset`` of ``make
-       reset-entry`` fails on a copy of the RTL with this mutant (COMMIT reads 0 after the reset), but
-       that bench is not part of sign-off's draw.
+       reset synchroniser stuck off (scan mode only).
    * - ``tower_rwc_l64_pair``
      - 29 of 30, 19 of 20 control
      - 17, the first flop of ``u_rwc1``'s clk reset synchroniser never reset, which ends a clk reset

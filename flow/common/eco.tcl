@@ -88,7 +88,23 @@ puts "ECO: $far outputs without a buffer next to the pin"
 # REPAIR
 # Sign-off found four pins 1.4 ps over the slew limit and five scan paths up to 6 ps short of hold
 # at FF, which the flow's report, reading one SPEF for both corners, did not show.
+# The clock gates are held with the tree, but repair may buffer the signal net into a gate's enable:
+# every ICG master is dont_use, so no gate is resized, and each gate's clock output stays held. At 64
+# lags the four lane gates share one enable net, which repair_design buffers and cannot while its
+# loads are held (RSZ-3006, run rc-d4315a0).
+set gates {}
+foreach object $tree {
+  if {[string match "*dbInst*" $object] && [string match ICG* [[$object getMaster] getName]]} {
+    lappend gates $object
+  }
+}
+foreach gate $gates {
+  $gate setDoNotTouch 0
+}
 repair_design -slew_margin 5
+foreach gate $gates {
+  $gate setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0
 
 # HOLD
