@@ -443,7 +443,7 @@ swap of the two would then go unseen.
      - 42,149
 
 The six runs pass at both grades in sign-off's bench check, in 5.5 s of simulation together at 48 and
-7.9 s at 64 (run pair-test-5b7c5a9). On the RTL before the array recoding of runs/09_rtl_registers.rst, a copy of the pair top with a cross-wired stream field, with the instances in
+8.1 s at 64, and at 48 on both netlists too (runs pair-signoff-074b1e1 and pair-test-074b1e1 below). On the RTL before the array recoding of runs/09_rtl_registers.rst, a copy of the pair top with a cross-wired stream field, with the instances in
 reverse order, with the two north vectors swapped, with the two ``north_ready`` bits swapped and with the
 two ``axi_rdata`` slices swapped each failed at least one run. The reversed order is caught only by the
 commit between the two strobes in ``pair_stream``. Icarus builds the bench but had not finished
@@ -460,9 +460,11 @@ by the reads in ``pair_queue``, 29 (middle select 3 stuck at 0 in ``u_rwc0``) by
 ``pair_reset``. Each was seen to fail its
 run on the mutated bench of that draw, and the unchanged design passes every run.
 
-With the six runs, sign-off's bench, coverage and mutants checks (run pair-test-5b7c5a9, ``signoff run
---only lock,design,bench,coverage,mutants``) give 98.6% of lines and 94.3% of branches at both grades,
-and:
+With the six runs of commit 074b1e1, ``signoff run signoff/tower_rwc_pair.toml`` on the pair layout of
+run rc-ad6137a (run pair-signoff-074b1e1: SIGNOFF OPEN, 25 checks pass, open only on its two 'tool:'
+rows, gate-level runs 12 of 12) and ``signoff run signoff/tower_rwc_l64_pair.toml --only
+lock,design,bench,coverage,mutants`` (run pair-test-074b1e1) give 98.6% of lines and 94.3% of branches at
+both grades, and:
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +473,7 @@ and:
      - Caught
      - Survivors and why no run fails
    * - ``tower_rwc_pair``
-     - 28 of 30, 19 of 20 control
+     - 28 of 30, 20 of 20 control
      - 15, a lane's clock gate enable stuck at 1 (power only); 17, the scan-mode bypass of an aclk
        reset synchroniser stuck off (scan mode only).
    * - ``tower_rwc_l64_pair``

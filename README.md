@@ -30,7 +30,8 @@ directed tests of it that fail on the RTL before the mend and pass on it.
 - `tower_rwc` is signed off: SIGNOFF PASS (27 checks), and SIGNOFF PASS with `--release` (28 checks), on
   run `rc-ad6137a`. Every own check passes on the same database.
 - `tower_rwc_pair` is not signed off: SIGNOFF OPEN on its two 'tool:' rows only (25 checks pass), in the pair
-  wave run again at 2598cf6; `make pair-timing`, `make pair-views` and `make pair-grid-ir` stand in and
+  wave run again at 2598cf6, and again with the six pair runs of 074b1e1 on the same layout (run
+  `pair-signoff-074b1e1`); `make pair-timing`, `make pair-views` and `make pair-grid-ir` stand in and
   pass.
 - The hand-off set comes from `make handoff HANDOFF_RUN=rc-ad6137a`, run in a clean work tree of 2598cf6
   on that run's build (the block's flow inputs are the same at ad6137a and 2598cf6); its manifest names
@@ -173,7 +174,7 @@ points (`make pair-grid-ir`) stand in and pass.
 | Pair on the views against flat, across the seam | within 10 ps | -7.0 / +5.0 ps (setup / hold) at SS, -8.1 / +4.6 ps at FF (`make pair-views`) | `rc-ad6137a` |
 | Pair grid static drop, current at the block's feed points | 0.5% | 0.129% (`make pair-grid-ir`) | `rc-ad6137a` |
 | Line and branch coverage | >= 90% | 100% lines, 99.2% branches | `rc-ad6137a` |
-| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 19 of 20 (`rc-ad6137a`); pair 28 of 30 and 19 of 20 with the six pair runs of 5b7c5a9 | `rc-ad6137a`, `pair-test-5b7c5a9` |
+| Mutants, block and pair | 26 of 30, 14 of 20 control | block 30 of 30 and 19 of 20 (`rc-ad6137a`); pair 28 of 30 and 20 of 20 with the six pair runs of 074b1e1 | `rc-ad6137a`, `pair-signoff-074b1e1` |
 | DRC, LVS, routing | clean | 0 judged markers (20,599 stock markers), LVS and routing pass | `rc-ad6137a` |
 
 The run records are in [runs/](runs/runs.rst), and the integration notes in
@@ -184,10 +185,12 @@ Open:
 - The block's worst setup path at SS, from `north_ready`, keeps 38.2 ps against the 40 ps meant for the
   pair's north port buffer and wire; the flat pair passes inside the instances at +4.8 ps.
 - Control mutant 110 of `tower_rwc` survives (`rst_n` stuck at 0 in lane 1's gate enable, which holds
-  the gate open: power only, by reasoning, as the verification notes say); the pair's draw keeps three survivors and the
-  grade's pair's two (run `pair-test-5b7c5a9`, reasons in the verification notes).
-- The reset entry tests run on the RTL only (`make reset-entry`); sign-off's bench and its gate-level
-  runs step resets at clk edges.
+  the gate open: power only, by reasoning, as the verification notes say); the pair's draw keeps two survivors and the
+  grade's pair's one and one control (runs `pair-signoff-074b1e1`, `pair-test-074b1e1`; reasons in the
+  verification notes).
+- The reset entry tests, with resets between clk edges, run on the RTL only (`make reset-entry`);
+  sign-off's benches and their gate-level runs step resets at clk edges (the pair's `pair_reset`
+  performs a commit at the first edge of a clk reset).
 - The pair's port slack and IR drop are 'tool:' rows: its budgets count from its clock ports while the
   views carry the block's insertion (`make pair-timing` stands in), and its IR check loads each instance
   at one row (`make pair-grid-ir` stands in). Tried again with signoff 1.6d in run `rc-ad6137a`: output setup -275.1 ps and input hold -260.4 ps at SS, IR drop 4.36%.
