@@ -11,8 +11,9 @@ no channel between them. These notes give what the SoC needs to place, clock, fe
 resets, modes, ports, pin edges and layers, so the SoC wires and clocks either grade the same way, but it
 has an outline of its own, sends more results and tolerates a shorter stall on ``north_ready`` (section
 Result stream). Its die is 131.328 x 259.200 µm against 126.144 x 250.560 µm, and the pair pitch is one
-die width of the grade. The grade has been laid out once (run ``l64-first-pass``) and is not signed off,
-so every other figure in these notes is that of ``tower_rwc``.
+die width of the grade. The grade's block passes sign-off in run ``rc-f60196f`` but is not released (one
+west port register 0.2 ps after its east partner, and its pair's seam on the views up to 13.9 ps off
+flat timing), so every other figure in these notes is that of ``tower_rwc``.
 
 
 Outline and abutment

@@ -521,3 +521,53 @@ standard cells and macros, without fill.
      - n/a
      - n/a
      - :doc:`20_release_1_2`
+   * - cts-d4315a0
+     - d4315a0, tower_rwc's placement of rc-ad6137a
+     - tree step only: 4_cts.odb equal to rc-ad6137a's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`21_grade_clock`
+   * - eco-f60196f
+     - f60196f, tower_rwc's flow database of rc-ad6137a
+     - closure ECO up to routing: eco_placed.odb equal to rc-ad6137a's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`21_grade_clock`
+   * - pair-signoff-074b1e1
+     - 074b1e1 on the pair layout of rc-ad6137a
+     - tower_rwc_pair sign-off with the six pair runs: OPEN on its two 'tool:' rows, mutants 28 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - :doc:`21_grade_clock`
+   * - rc-f60196f (tower_rwc_l64)
+     - d4315a0 from the tree step on the placement of rc-ad6137a, ECO and sign-off at f60196f
+     - block SIGNOFF PASS (27 checks); aclk 314.2 ps, both clocks 75.6 ps; one west port register 0.2 ps after its east partner; pair OPEN on its two 'tool:' rows
+     - +26.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 19,635
+     - :doc:`21_grade_clock`
+   * - ci-5f18433
+     - 5f18433 on a clean clone, empty HOME
+     - CI (.ci/run): passed in 995 s, beside the grade's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`21_grade_clock`

@@ -45,52 +45,61 @@ directed tests of it that fail on the RTL before the mend and pass on it.
   which that margin serves, passes inside the instances at +4.8 ps); hold at FF +11.0 ps between
   registers (+11.7) and +26.5 ps into the SRAM inputs (+22.0); clock pin slew 50.9 ps at TT (39.1);
   80,756 routed cells (80,688). The outline, pins, floorplan and port budgets are release 1.1's.
+- Later commits change no input of the block's flow but the clock and ECO scripts, and those leave
+  `tower_rwc` as it was: at d4315a0 its tree step, and at f60196f its closure ECO up to routing, gave
+  databases equal to run `rc-ad6137a`'s (runs `cts-d4315a0` and `eco-f60196f`,
+  [runs/21_grade_clock.rst](runs/21_grade_clock.rst)).
 - Release 1.1 below, its database and its hand-off set are of the RTL before the mend.
 
 ## The 48-bin grade (not released)
 
+![Routed tower_rwc_l64, run rc-f60196f](runs/rc_f60196f_l64.png)
+
 `tower_rwc_l64` is `tower_rwc` at `LAGS` = 64 (48 bins, 768 results a frame), a second macro beside the
 released one, with the abutment level `tower_rwc_l64_pair`. Its top module (`rtl/l64/`) wraps
 `tower_rwc` and adds no logic. Its first full pass was run `l64-first-pass` (commit f58d0c7,
-[runs/18_grade_l64.rst](runs/18_grade_l64.rst)); run `rc-ad6137a` laid it out again with release 1.2's RTL,
-beside `tower_rwc` in the same `make signoff` ([runs/20_release_1_2.rst](runs/20_release_1_2.rst)).
-`signoff run signoff/tower_rwc_l64.toml --record` gives SIGNOFF PASS (27 checks) on its ECO database,
-but two own clock targets are missed (below), so the grade is not released.
-`signoff run signoff/tower_rwc_l64_pair.toml --record` gives SIGNOFF OPEN (25 checks pass) at
-2598cf6, open only on port slack and IR drop, the pair's two rows in `signoff/pending`.
+[runs/18_grade_l64.rst](runs/18_grade_l64.rst)); run `rc-f60196f` laid it out again from the tree step
+on, with `aclk` grown to at most 330 ps at that step (d4315a0) and the clock gates free for the closure
+ECO's `repair_design` (f60196f), on the placement of run `rc-ad6137a`
+([runs/21_grade_clock.rst](runs/21_grade_clock.rst)). `signoff run signoff/tower_rwc_l64.toml --record`
+gives SIGNOFF PASS (27 checks) on its ECO database. Its two clock targets of `rc-ad6137a` are met now,
+but one west port register arrives 0.2 ps after its east partner (below), so the grade is not released.
+`signoff run signoff/tower_rwc_l64_pair.toml --record` gives SIGNOFF OPEN (25 checks pass), open only
+on port slack and IR drop, the pair's two 'tool:' rows in `signoff/pending`.
 
 | Item | Figure | Run |
 |---|---|---|
-| Bench at 64 lags, 12 runs, `bench_frame_cycles` | all pass, 8,192 | `rc-ad6137a` sign-off |
-| Coverage, mutants | 100% lines, 99.2% branches; 28 of 30 and 17 of 20 control | `rc-ad6137a` sign-off |
+| Bench at 64 lags, 12 runs, `bench_frame_cycles` | all pass, 8,192 | `rc-f60196f` sign-off |
+| Coverage, mutants | 100% lines, 99.2% branches; 28 of 30 and 17 of 20 control | `rc-f60196f` sign-off |
 | DR-15, `north_ready` low 13,000 cycles from the start of a pass | no frame lost at 48, one overrun at 64, stored results exact | `north_stall` in both benches |
-| Cells | 86,100 synthesized, 92,479 routed (ECO) | `rc-ad6137a` |
-| Outline | die 131.328 x 259.200 um (34,040 um2), core 129.168 x 257.040 um, 56.86% at the floorplan, 59.1% routed | `rc-ad6137a` |
-| Setup at SS / FF, hold at FF / SS (sign-off) | +50.7 / +197.1 ps, +12.5 / +32.5 ps | `rc-ad6137a` |
-| TT clock pin slew | 32.9 ps at sign-off (limit 60) | `rc-ad6137a` |
-| `clk` insertion and skew, `aclk` | 346.0 ps and 74.9 ps, **353.7 ps (over 350)** and 6.1 ps; **both clocks 82.7 ps (over 80)** | `tools/clock_report.tcl` |
-| West/east port registers, north port registers | spread 1.7 ps, 0 west later; 0 of 43 later than the `clk` mean | `tools/clock_report.tcl` |
-| SLVT share, IR drop, power | 13.8% of 92,479 cells; 0.86%; 80.2 mW | `rc-ad6137a` |
-| Hold margin at FF | registers +12.5 ps (floor 5, func mode; +12.3 in shift), SRAM inputs +29.5 ps (floor 20) | `make hold-margin` |
-| Views against the routed block | worst 2.3 ps of 1,104 arcs a corner | `make check-views` |
-| Flat pair (`make pair-timing`) | seam setup +529.1 ps at SS, hold +77.2 ps at FF; inside setup +24.7 ps at SS, hold +12.8 ps at FF | `rc-ad6137a` |
-| Pair on the views against flat | **setup -14.2 ps and hold +10.3 ps at SS, setup -14.1 ps at FF (over 10)**; hold +9.3 ps at FF | `make pair-views` |
-| Pair grid drop, current at the feed points | 0.173% (limit 0.5%) | `make pair-grid-ir` |
+| Cells | 86,100 synthesized, 92,472 routed (ECO) | `rc-f60196f` |
+| Outline | die 131.328 x 259.200 um (34,040 um2), core 129.168 x 257.040 um, 56.86% at the floorplan, 59.1% routed | `rc-f60196f` |
+| Setup at SS / FF, hold at FF / SS (sign-off) | +26.9 / +205.1 ps, +11.3 / +30.1 ps | `rc-f60196f` |
+| TT clock pin slew | 33.1 ps at sign-off (limit 60) | `rc-f60196f` |
+| `clk` insertion and skew, `aclk`, both clocks | 347.4 ps and 75.6 ps, 314.2 ps and 5.8 ps, 75.6 ps | `tools/clock_report.tcl`, `rc-f60196f` |
+| West/east port registers, north port registers | spread 1.3 ps, **`west_i[9]` 0.2 ps later than `east_i[9]`**; 0 of 43 later than the `clk` mean | `tools/clock_report.tcl`, `rc-f60196f` |
+| SLVT share, IR drop, power | 13.8% of 92,472 cells; 0.85%; 80.2 mW | `rc-f60196f` |
+| Hold margin at FF | registers +11.3 ps (floor 5, both modes), SRAM inputs +28.9 ps (floor 20) | `make hold-margin`, `rc-f60196f` |
+| Views against the routed block | worst 2.4 ps of 1,104 arcs a corner | `make check-views`, `rc-f60196f` |
+| Flat pair (`make pair-timing`) | seam setup +559.5 ps at SS, hold +65.7 ps at FF; inside setup +26.0 ps at SS, hold +11.0 ps at FF | `rc-f60196f` |
+| Pair on the views against flat | **setup -13.9 ps and hold +10.8 ps at SS, setup -13.9 ps at FF (over 10)**; hold +9.6 ps at FF | `make pair-views`, `rc-f60196f` |
+| Pair grid drop, current at the feed points | 0.173% (limit 0.5%) | `make pair-grid-ir`, `rc-f60196f` |
+| Pair mutants, six pair runs | 29 of 30 and 19 of 20 control | `rc-f60196f` pair sign-off |
 
 Open items of the grade:
 
-- `aclk` insertion 353.7 ps against 350, and both clocks together 82.7 ps against 80. The clock step
-  grows `aclk` by root stages to the `clk` mean that it estimates with placement parasitics (359.2 ps at
-  SS); on the routed block the `clk` mean is 320.2 ps, while the stage chain keeps its delay, so `aclk`
-  ends 30 ps after the `clk` mean. `tower_rwc` has the same offset (36 ps) within the targets.
-- The seam timed on the grade's views is 14.2 and 14.1 ps off flat setup at SS and FF and 10.3 ps off
-  flat hold at SS, against 10 ps (`make pair-views`).
-- The pair's port slack (output setup -340.5 ps, input hold -279.0 ps at SS) and IR drop (4.47% and
-  6.10%) are the grade's rows in `signoff/pending`, the same two items as `tower_rwc_pair`'s 'tool:'
-  rows; `make pair-timing` and `make pair-grid-ir` stand in and pass.
+- `west_i[9]`'s port register arrives 0.2 ps after `east_i[9]`'s, against the specification's "west
+  never later than east" (Clocking); the requirement, within 30 ps, holds with 1.3 ps. The clock step
+  asks a lead of 1.0 ps on placement parasitics, which read 1.2 ps here; a larger lead would move
+  `tower_rwc`'s tree too, so it waits for both grades' next layout.
+- The seam timed on the grade's views is 13.9 ps off flat setup at SS and FF and 10.8 ps off flat hold
+  at SS, against 10 ps (`make pair-views`).
+- The pair's port slack (output setup -338.5 ps, input hold -243.2 ps at SS) and IR drop (4.47% and
+  6.10%) are the grade's 'tool:' rows in `signoff/pending`, the same two items as `tower_rwc_pair`'s;
+  `make pair-timing` and `make pair-grid-ir` stand in and pass.
 - The die area is not yet a goal in the grade's limits.
-- `make signoff` ran both grades through the block sign-off in one pass in run `rc-ad6137a`; the pair wave ran
-  again at 2598cf6 on the same blocks.
+- Run `rc-f60196f` started from the placement of run `rc-ad6137a` (same inputs) and ran the ECO and
+  sign-off after a fast-forward from d4315a0 to f60196f; no clean clone has run `make signoff` at f60196f.
 
 ## Release 1.1
 
@@ -228,7 +237,8 @@ lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48
 placement, `signoff run --early` on the placed database, the pair's early check and bench,
 `tools/check_floorplan.tcl` and the own checks, and then `make reset-entry` and the case of
 `tools/pair_views.py`. On a clean clone of commit 0df8ca9 with an empty HOME it passed in 829 s
-(14 min), alone on the machine (run `ci-0df8ca9`).
+(14 min), alone on the machine (run `ci-0df8ca9`), and on a clean clone of 5f18433 in 995 s, beside
+the grade's sign-off (run `ci-5f18433`).
 
 | Command | Does |
 |---|---|
