@@ -129,3 +129,5 @@ CI
 
 Run ``ci-5f18433``: ``.ci/run`` on a clean clone of 5f18433 with an empty HOME passed in 995 s, beside
 the grade's sign-off.
+
+Run ``ci-132e5cb``: the same on a clean clone of 132e5cb, alone on the machine, passed in 922 s.

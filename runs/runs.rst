@@ -571,3 +571,13 @@ standard cells and macros, without fill.
      - n/a
      - n/a
      - :doc:`21_grade_clock`
+   * - ci-132e5cb
+     - 132e5cb on a clean clone, empty HOME
+     - CI (.ci/run): passed in 922 s, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`21_grade_clock`

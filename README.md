@@ -237,8 +237,9 @@ lock,design,bench,coverage,mutants` (`make test DESIGN=tower_rwc_l64` for the 48
 placement, `signoff run --early` on the placed database, the pair's early check and bench,
 `tools/check_floorplan.tcl` and the own checks, and then `make reset-entry` and the case of
 `tools/pair_views.py`. On a clean clone of commit 0df8ca9 with an empty HOME it passed in 829 s
-(14 min), alone on the machine (run `ci-0df8ca9`), and on a clean clone of 5f18433 in 995 s, beside
-the grade's sign-off (run `ci-5f18433`).
+(14 min), alone on the machine (run `ci-0df8ca9`), on a clean clone of 5f18433 in 995 s, beside
+the grade's sign-off (run `ci-5f18433`), and on a clean clone of 132e5cb in 922 s, alone (run
+`ci-132e5cb`).
 
 | Command | Does |
 |---|---|
